@@ -69,11 +69,13 @@ module top_output
     rx_last <= px_last;
   end
 
-  // tile buffers
-  logic [63:0]                        entry_data [TILES][ENTRIES];
-  logic [4:0]                         entry_y [TILES][ENTRIES];
-  logic [4:0]                         entry_x [TILES][ENTRIES];
-  logic                               entry_last [TILES][ENTRIES];
+  // tile buffers: plain registers, written and read by comparing the pointer
+  // with each entry's number, so that synthesis infers no memory and every
+  // entry keeps its register name, and a pointer outside the entries reads 0
+  logic [TILES-1:0][ENTRIES-1:0][63:0] entry_data;
+  logic [TILES-1:0][ENTRIES-1:0][4:0]  entry_y;
+  logic [TILES-1:0][ENTRIES-1:0][4:0]  entry_x;
+  logic [TILES-1:0][ENTRIES-1:0]       entry_last;
   logic [TILES-1:0][POINTER_BITS-1:0] write_pointer;
   logic [TILES-1:0][POINTER_BITS-1:0] read_pointer;
   logic [TILES-1:0][COUNT_BITS-1:0]   count;
@@ -96,12 +98,34 @@ module top_output
     assign to_head[tile] = rx_valid[tile] && (count[tile] == '0 || (count[tile] == COUNT_BITS'(1) && grant[tile]));
     assign refill[tile] = grant[tile] && count[tile] > COUNT_BITS'(1);
 
+    logic [63:0] oldest_data;
+    logic [4:0]  oldest_y;
+    logic [4:0]  oldest_x;
+    logic        oldest_last;
+
     always_ff @(posedge clk) begin
-      if (rx_valid[tile] && !to_head[tile]) begin
-        entry_data[tile][write_pointer[tile]] <= rx_data[tile];
-        entry_y[tile][write_pointer[tile]] <= rx_y[tile];
-        entry_x[tile][write_pointer[tile]] <= rx_x[tile];
-        entry_last[tile][write_pointer[tile]] <= rx_last[tile];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (rx_valid[tile] && !to_head[tile] && write_pointer[tile] == POINTER_BITS'(entry)) begin
+          entry_data[tile][entry] <= rx_data[tile];
+          entry_y[tile][entry] <= rx_y[tile];
+          entry_x[tile][entry] <= rx_x[tile];
+          entry_last[tile][entry] <= rx_last[tile];
+        end
+      end
+    end
+
+    always_comb begin
+      oldest_data = '0;
+      oldest_y = '0;
+      oldest_x = '0;
+      oldest_last = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (read_pointer[tile] == POINTER_BITS'(entry)) begin
+          oldest_data = entry_data[tile][entry];
+          oldest_y = entry_y[tile][entry];
+          oldest_x = entry_x[tile][entry];
+          oldest_last = entry_last[tile][entry];
+        end
       end
     end
 
@@ -112,10 +136,10 @@ module top_output
         head_x[tile] <= rx_x[tile];
         head_last[tile] <= rx_last[tile];
       end else if (refill[tile]) begin
-        head_data[tile] <= entry_data[tile][read_pointer[tile]];
-        head_y[tile] <= entry_y[tile][read_pointer[tile]];
-        head_x[tile] <= entry_x[tile][read_pointer[tile]];
-        head_last[tile] <= entry_last[tile][read_pointer[tile]];
+        head_data[tile] <= oldest_data;
+        head_y[tile] <= oldest_y;
+        head_x[tile] <= oldest_x;
+        head_last[tile] <= oldest_last;
       end
     end
 
