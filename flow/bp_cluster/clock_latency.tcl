@@ -30,10 +30,12 @@ proc clock_stages {pin scene} {
   return $stages
 }
 
-# Stages are grouped by name: repair buffers on the port wire, the tree builder's delay
-# buffers, its register tree, and the tile trunk with its pin buffers.
+# Stages are grouped by name: the register tree's feed and its delay buffers (tile_clock.tcl),
+# repair buffers on the port wire, the tree builder's delay buffers, its register tree, and the
+# tile trunk with its pin buffers.
 proc stage_segment {name} {
   foreach {pattern segment} {
+    clock_register_* {register feed}
     tile_clock_pin_* {tile pin buffer}
     tile_clock_* {tile trunk}
     delaybuf_* {tree delay buffers}

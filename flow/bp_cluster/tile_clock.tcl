@@ -30,22 +30,36 @@ proc add_buffer {name cell input_net x y} {
   return $output_net
 }
 
-# A buffer that takes over every load of a net.
-proc insert_buffer {name net x y} {
+# A trunk buffer on a net that takes over the given loads of that net.
+proc take_loads {name net loads x y} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
   set output_net [odb::dbNet_create $::block ${name}_net]
   $output_net setSigType CLOCK
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $output_net
-    }
+  foreach load $loads {
+    $load disconnect
+    $load connect $output_net
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output_net
   place_at $inst $x $y
   lappend ::trunk_insts $inst
   lappend ::trunk_nets $output_net
+  return $output_net
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A buffer that takes over every load of a net, once the spacing rule exists.
+proc insert_buffer {name net x y} {
+  set output_net [take_loads $name $net [input_loads $net] $x $y]
   assign_ndr -ndr tile_clock -net [$output_net getName]
   return $output_net
 }
@@ -128,6 +142,20 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set trunk_insts {}
 set trunk_nets {}
 set root_net [add_buffer tile_clock_root $trunk_cell [$block findNet $clock_net] $port_x $port_y]
+
+# register tree feed
+# The port drives only the trunk's root and, beside it, a BUFx12 that takes over the wire to the
+# register tree's root. Driven by the port itself, that wire reached 88.0 ps of slew at SS at its
+# first repeater, 132 um along the spine (cluster-route-5), against the 80 ps limit. Delay
+# buffers for the balance below go in behind this one.
+set port_net [$block findNet $clock_net]
+set register_loads {}
+foreach iterm [input_loads $port_net] {
+  if {[[$iterm getInst] getName] ne "tile_clock_root"} {
+    lappend register_loads $iterm
+  }
+}
+set register_feed_net [take_loads clock_register_feed $port_net $register_loads $port_x [expr {$port_y + 2.0}]]
 
 # trunk along the spine
 # The trunk runs from the port along the spine's centre line with a node at every column of tile
@@ -252,6 +280,27 @@ foreach tile $tiles {
   }
 }
 
+# register tree delay
+# Should the latest tile come out late, the spine is clocked later: buffers go in behind the
+# register tree's feed until the latest tile is within 8 ps. In cluster-clock-1 to cluster-route-5
+# the far u_tile_4 came out 68 ps late at the clock-tree stage (52.4 ps at SS once routed), since
+# the tree builder balanced the register tree against its own tree to the tile pins, and this
+# trunk is slower over the 484 um to the far column.
+set register_delays 0
+while {1} {
+  set errors [tile_clock_errors $tiles]
+  set latest [tcl::mathfunc::max {*}[dict values $errors]]
+  puts [format "tile_clock: %d delay buffers in the register tree's feed, latest tile offset %+.1f ps" \
+    $register_delays [expr {$latest * 1e12}]]
+  if {$latest < 8e-12 || $register_delays >= 8} break
+  set register_feed_net [take_loads clock_register_delay_$register_delays $register_feed_net \
+    [input_loads $register_feed_net] [expr {$port_x + 2.0 * ($register_delays + 1)}] [expr {$port_y + 2.0}]]
+  assign_ndr -ndr tile_clock -net [$register_feed_net getName]
+  incr register_delays
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # common delay
 # Should even the latest tile come out early, buffers go in at the root until it is within half
 # a buffer's delay.
@@ -268,23 +317,16 @@ while {1} {
 }
 
 # column padding
-# A column whose tiles come out early by more than half a buffer gets a chain of buffers between
-# its trunk node and its pin buffers, one buffer at a time.
+# A column whose tiles come out early by more than 10 ps gets a chain of buffers between its trunk
+# node and its pin buffers, one buffer at a time. A BUFx12 pad adds about 15 ps, so the column then
+# ends within about 10 ps of its target on either side (at 15 ps, u_tile_6 stayed 14.1 ps early in
+# cluster-clock-2).
 proc pad_column {name net pin_buffers x y} {
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
-  set output_net [odb::dbNet_create $::block ${name}_net]
-  $output_net setSigType CLOCK
+  set inputs {}
   foreach buffer $pin_buffers {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $output_net
+    lappend inputs [$buffer findITerm A]
   }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output_net
-  place_at $inst $x $y
-  lappend ::trunk_insts $inst
-  lappend ::trunk_nets $output_net
-  assign_ndr -ndr tile_clock -net [$output_net getName]
+  assign_ndr -ndr tile_clock -net [[take_loads $name $net $inputs $x $y] getName]
 }
 
 foreach {column column_net} $column_nets {
@@ -300,7 +342,7 @@ foreach {column column_net} $column_nets {
     foreach tile $column_tiles {
       set sum [expr {$sum + [dict get $errors $tile]}]
     }
-    if {$sum / [llength $column_tiles] > -15e-12} break
+    if {$sum / [llength $column_tiles] > -10e-12} break
     set input [[[lindex $column_buffers 0] findITerm A] getNet]
     pad_column tile_clock_pad_${column}_$pad $input $column_buffers [expr {$column + 1.0}] \
       [expr {$spine_y + 1.0 + $pad * 0.3}]
