@@ -87,6 +87,28 @@ signoff:
 	echo "make signoff: failed:$${failed:- none}"; \
 	exit $$status
 
+# The release run from a clean checkout: make signoff, the hand-off set with its check, and
+# then each level's sign-off at the release bars, the tile's first since the cluster's check of
+# levels reads it. Each step's exit status and wall time go into build/release/steps.txt and its
+# output into build/release/; a failing step leaves the rest running, and the run then fails.
+RELEASE_RUN ?= release-1
+.PHONY: release
+release:
+	mkdir -p build/release
+	: > build/release/steps.txt
+	status=0; \
+	step() { \
+	  name=$$1; shift; start=$$(date +%s); \
+	  "$$@" > build/release/$$name.log 2>&1; code=$$?; \
+	  echo "$$name exit $$code seconds $$(( $$(date +%s) - start ))" | tee -a build/release/steps.txt; \
+	  [ $$code -eq 0 ] || status=1; \
+	}; \
+	step signoff $(MAKE) signoff; \
+	step handoff $(MAKE) handoff TILE_RUN=$(RELEASE_RUN) CLUSTER_RUN=$(RELEASE_RUN); \
+	step release-bp_tile signoff run signoff/bp_tile.toml --release -j 8; \
+	step release-bp_cluster signoff run signoff/bp_cluster.toml --release -j 8; \
+	exit $$status
+
 # hand-off set of both levels from their routed databases, then its check
 .PHONY: handoff handoff-bad-view
 handoff:

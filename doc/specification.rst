@@ -586,6 +586,12 @@ sets it as ``set_input_transition`` on ``clk`` (``-max 40`` for setup at SS,
 keep, and the tile's timing views are written at it. ``BUFx4`` is not used at
 the pin because it gives 37 to 39 ps at SS, too close to the budget.
 
+**Register tree feed.** The ``clk`` port drives only two ``BUFx12``
+beside it: the trunk's root below, and the feed of the register tree, which
+drives the wire along the spine to the root that CTS built. Driven by the
+port itself, that wire gave 88.0 ps of slew at SS at its first repeater,
+132 um from the port, against the 80 ps clock slew limit (cluster-route-5).
+
 **Trunk.** A ``BUFx12`` root sits 2 um inside the ``clk`` port. From it the
 trunk runs along the centre line of the spine, with a ``BUFx12`` node at
 each column of tile pins (x = 58.3, 164.8, 271.3, 377.8 and 484.3 um, one
@@ -606,9 +612,14 @@ every tile) and sets the tile pin's target to their mean clock arrival less
 the tile's mean insertion delay to its 262 port registers. That delay comes
 with the views (``bp_tile_<corner>_port_clock.txt``): 241.8 ps at SS and
 148.0 ps at FF, against 187 to 267 ps and 113 to 161 ps over all of the
-tile's registers. The far columns set the delay of the trunk, so the near
-columns are padded, one ``BUFx12`` at a time between the trunk node and the
-pin buffers, until their mean offset over SS and FF is within 15 ps of the
+tile's registers. The far column sets the delay of the trunk, and the
+register tree that CTS balanced against its own tree to the tile pins is
+faster: at the clock-tree stage of cluster-route-5 ``u_tile_4`` came out
+68 ps late (52.4 ps at SS once routed). So ``BUFx12`` delay buffers go in
+behind the register tree's feed, one at a time, until the latest tile is
+within 8 ps of its target (two in cluster-clock-2). The near columns are
+then padded, one ``BUFx12`` at a time between the trunk node and the pin
+buffers, until their mean offset over SS and FF is within 10 ps of the
 target. A pin that is then still late by more than 4 ps gets a ``BUFx12``,
 and one that is early by more than 4 ps a ``BUFx8``.
 
@@ -1105,14 +1116,15 @@ The RTL was frozen at commit 8d98d8f. A later RTL change needs a reason from
 a report, a review or a failing test. Both benches cover 100% of lines and
 branches, and CI fails below 90%. The first routed pass of both levels (runs
 tile-route-3 and cluster-route-1) left two setup misses at SS in ``func``
-after extraction, both in the spine, and these are the only changes to the
-RTL since the freeze. The tile's RTL is unchanged.
+after extraction, both in the spine. Their fixes and one later change that
+sign-off's RTL comparison called for are the only changes to the RTL since
+the freeze. The tile's RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - reason, from run cluster-route-1
+     - reason, from the run named
    * - ``sino_ready``, ``pix_valid`` and ``reg_ack`` each take the reset from
        a copy of its own of a third reset flop behind the synchronizer
        (``reset_sync``, ``top_reset``, ``top_input``, ``top_output``,
@@ -1127,9 +1139,20 @@ RTL since the freeze. The tile's RTL is unchanged.
        ``u_output.pix_data[57]``. A binary read pointer decoded a 6:1 read
        mux for 75 bits in each tile before the merge and the port's skid
        mux: eight cells and four buffers after the pointer, among them a
-       BUFx2 that drove 17 loads in 157 ps.
+       BUFx2 that drove 17 loads in 157 ps (cluster-route-1).
+   * - the five entries of each tile's pixel buffer are packed registers,
+       written and read by comparing the pointer with each entry's number
+       (``top_output``); a pointer outside the entries reads 0
+     - sign-off's comparison of the netlist with the RTL (``rtl``) found no
+       partner for 2,254 of the buffer's registers in cluster-route-3 and
+       cluster-route-5. With the pointer read of the head register change,
+       synthesis inferred a memory and merged its ports into two words of
+       1,280 bits, while sign-off maps it as 40 words of 64 bits. As
+       registers the entries keep their names: the synthesized netlist then
+       passes the comparison (run cluster-rtl-4), with 28,886 cells against
+       28,189 and the same area.
 
-Neither change adds a cycle or changes what is seen at the ports, so the
+No change adds a cycle or changes what is seen at the ports, so the
 interface, the minimum reset lengths and the throughput figures stay as they
 were. At placement (run cluster-rtl-3, against the placed database of
 cluster-route-1) the slack to ``pix_valid`` went from -62.6 to +127.4 ps and

@@ -5,8 +5,8 @@ HANDOFF ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 PYTHON ?= python3
 # Runs that made the routed databases, for the manifest
-TILE_RUN ?= tile-route-3
-CLUSTER_RUN ?= cluster-route-1
+TILE_RUN ?= release-1
+CLUSTER_RUN ?= release-1
 
 # The cluster's models are written on the tile's hand-off models, four threads a session.
 TILE_THREADS = 4

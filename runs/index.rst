@@ -284,6 +284,27 @@ logic, without SRAMs or tiles.
      - 0
      - 4,968
      - :doc:`cluster-route-5`
-
+   * - cluster-rtl-4
+     - ``bp_cluster``
+     - 82ce02f with its record's changes
+     - synthesis, sign-off's ``rtl`` on the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`cluster-rtl-4`
+   * - cluster-clock-2
+     - ``bp_cluster``
+     - 82ce02f with its record's changes
+     - clock-tree stage
+     - +44.6
+     - 0
+     - +8.1
+     -
+     - not routed
+     -
+     - :doc:`cluster-clock-2`
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
