@@ -71,6 +71,8 @@ ci-flow:
 # project's own checks, sign-off of the tile and then the cluster, and the checks that read
 # sign-off's outputs. Every check and each sign-off verdict is kept, so one failure leaves the
 # rest running, and the run fails if any of them failed.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv with the figures of this run.
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) bp_tile-final bp_tile-eco
 	$(MAKE) bp_tile-handoff-views
@@ -79,32 +81,39 @@ signoff:
 	for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	signoff run signoff/bp_tile.toml -j 8 || { status=1; failed="$$failed signoff-bp_tile"; }; \
-	signoff run signoff/bp_cluster.toml -j 8 || { status=1; failed="$$failed signoff-bp_cluster"; }; \
+	signoff run signoff/bp_tile.toml -j 8 $(SIGNOFF_RECORD) || { status=1; failed="$$failed signoff-bp_tile"; }; \
+	signoff run signoff/bp_cluster.toml -j 8 $(SIGNOFF_RECORD) || { status=1; failed="$$failed signoff-bp_cluster"; }; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	echo "make signoff: failed:$${failed:- none}"; \
 	exit $$status
 
-# The release run from a clean checkout: make signoff, the hand-off set with its check, and
-# then each level's sign-off at the release bars, the tile's first since the cluster's check of
-# levels reads it. Each step's exit status and wall time go into build/release/steps.txt and its
-# output into build/release/; a failing step leaves the rest running, and the run then fails.
+# The release run from a clean checkout, in two parts. release-build runs make signoff, whose
+# sign-off runs renew runs/signoff.csv, and the hand-off set with its check. That file is then
+# committed, and release-signoff runs each level's sign-off at the release bars on the commit
+# that holds it, the tile's first since the cluster's check of levels reads it. Each step's exit
+# status and wall time go into build/release/steps.txt and its output into build/release/; a
+# failing step leaves the rest running, and the target then fails.
 RELEASE_RUN ?= release-1
-.PHONY: release
-release:
-	mkdir -p build/release
-	: > build/release/steps.txt
-	status=0; \
-	step() { \
+RELEASE_STEP = step() { \
 	  name=$$1; shift; start=$$(date +%s); \
 	  "$$@" > build/release/$$name.log 2>&1; code=$$?; \
 	  echo "$$name exit $$code seconds $$(( $$(date +%s) - start ))" | tee -a build/release/steps.txt; \
 	  [ $$code -eq 0 ] || status=1; \
-	}; \
-	step signoff $(MAKE) signoff; \
+	}
+.PHONY: release-build release-signoff
+release-build:
+	mkdir -p build/release
+	: > build/release/steps.txt
+	status=0; $(RELEASE_STEP); \
+	step signoff $(MAKE) signoff SIGNOFF_RECORD=--record; \
 	step handoff $(MAKE) handoff TILE_RUN=$(RELEASE_RUN) CLUSTER_RUN=$(RELEASE_RUN); \
+	exit $$status
+
+release-signoff:
+	mkdir -p build/release
+	status=0; $(RELEASE_STEP); \
 	step release-bp_tile signoff run signoff/bp_tile.toml --release -j 8; \
 	step release-bp_cluster signoff run signoff/bp_cluster.toml --release -j 8; \
 	exit $$status
