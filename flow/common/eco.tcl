@@ -99,6 +99,30 @@ global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
+
+# Markers left on nets: those nets' wires are removed and routed again, up to two rounds. On the
+# release run's cluster the router left one M2 spacing marker between sino_data[32] and the notch's
+# obstructions, on a net that the repair had not touched, where the flow's own route was clean.
+proc marker_nets {report} {
+  set channel [open $report]
+  set names [lsort -unique [regexp -all -inline {net:[^\s]+} [read $channel]]]
+  close $channel
+  return [lmap name $names {string range $name 4 end}]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set names [marker_nets $drc_report]
+  if {[llength $names] == 0} break
+  puts "eco: round $round, routing again [llength $names] nets named by markers: [join $names]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
