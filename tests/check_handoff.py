@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -16,6 +17,10 @@ SUPPLIES = {"VDD", "VSS"}
 OBSTRUCTED = {"bp_tile": [f"M{number}" for number in range(1, 7)], "bp_cluster": [f"M{number}" for number in range(1, 10)]}
 # The die-area marker covers the whole bounding box, notch included.
 DIE_AREA_LAYER = (235, 0)
+# The kit's layer table: only its layers are judged in the notch. The flow's stream-out also
+# writes its placement blockages (the channels and the notch itself) on a layer of its own
+# (31/0), which the table does not define and no mask uses.
+KIT_LAYERS = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/KLayout/asap7.lyp"
 # The resets are bounded by set_max_delay -ignore_clock_latency, which the model does not
 # express as a clock check, so their arcs are not compared.
 UNCOMPARED = {"rst_n", "reg_rst_n"}
@@ -219,6 +224,7 @@ def check_level(handoff, level, timing_dir, manifest):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pg.v"]
     names += [f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     names += [f"{level}_{mode}.sdc" for mode in MODES]
+    names += [f"{level}_{corner}_port_clock.txt" for corner in CORNERS]
     missing = [name for name in names if not (folder / name).is_file()]
     if missing:
         fail("files", f"{level}: missing {missing}")
@@ -380,12 +386,21 @@ def check_gds(path, level, notch):
         return
     if notch is None:
         return
+    kit_layers = {tuple(int(number) for number in pair)
+                  for pair in re.findall(r"<source>(\d+)/(\d+)@", KIT_LAYERS.read_text())}
+    if not kit_layers:
+        fail("notch", f"{level}: no layers in the kit's layer table {KIT_LAYERS}")
+        return
     top = layout.top_cell()
     box = db.Box(*(round(value / layout.dbu) for value in notch))
     shrunk = box.enlarged(-1, -1)
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == DIE_AREA_LAYER:
+            continue
+        if (info.layer, info.datatype) not in kit_layers:
+            print(f"note: {level}: GDS layer {info.layer}/{info.datatype} is not a layer of the kit, "
+                  "and is not judged in the notch")
             continue
         region = db.Region(top.begin_shapes_rec_touching(index, shrunk)) & db.Region(shrunk)
         if not region.is_empty():
