@@ -67,6 +67,11 @@ names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[28]", "re
 reason = "only ID has read bits above 23, and its value 0x48420100 has these bits at 0"
 
 [[allow]]
+what = "constant_output"
+names = ["pix_x[0]", "pix_x[1]"]
+reason = "a pixel beat starts at a column that is a multiple of 4 (the interface's pix_x), so the spine registers only px_x[4:2] and these bits are 0; with the pixel buffers as registers synthesis now sees it (release-1)"
+
+[[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
   "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
