@@ -344,23 +344,28 @@ The power and drop figures so far:
      - figure
      - run
    * - power of the cluster, sustained workload, TT
-     - 520.4 mW, of which 497.6 mW in the tiles
-     - cluster-route-1
-   * - power of one tile, tile workload, TT
-     - 62.2 mW, of which 35.9 mW in the SRAMs
-     - tile-route-3
+     - 518.4 mW, of which 495.9 mW in the eight tiles
+     - release-1
+   * - power of one tile, tile workload, SS / TT / FF
+     - 58.2 / 62.0 / 70.1 mW, of which 35.9 mW in the SRAMs at each
+     - release-1
    * - static drop inside a tile
-     - 0.28% (1.97 mV)
-     - tile-route-3
+     - 0.36% (2.53 mV)
+     - release-1
    * - static drop of the cluster, ``VDD`` / ``VSS``
-     - 2.22% / 1.74%, against 1.4% (open)
-     - cluster-route-1
+     - 0.69% (4.86 mV at ``u_tile_1``) / 0.65%
+     - release-1
 
-The drop of cluster-route-1 was computed with ideal supplies at its 25 M9
-pin shapes of each net, on the grid that this one replaced (cluster-pdn-1
-gives 0.70% and 0.65% for the present grid on the same routing). Power was
-analysed at TT only, with the activity of the sustained workload. SS and FF
-power were not run.
+Power is sign-off's: the activity of the sustained workload, extracted
+parasitics, and each tile counted with the power of its own run. The tile's
+SS and FF figures come from sign-off's power check at those corners
+(``signoff run signoff/bp_tile_power.toml --only power -D power_corner=SS``,
+and ``FF``) on the release run's tile. The SRAMs count 1.5 mW each at every
+corner, as the limits set it, since their model has no power. The
+cluster's power at SS and FF is the same check with
+``signoff/bp_cluster_power.toml``; it counts each tile with its TT run, so
+the cluster at a corner is its own power there plus eight times the tile's
+at that corner.
 
 The notch
 ---------
@@ -377,6 +382,15 @@ absence of an OVERLAP shape as space for other blocks.
 
 The sinogram pins face the notch on its vertical inner edge, so the
 front-end's buffers connect to them from inside the notch on M4.
+
+The cluster's GDS also carries the flow's placement blockages (the
+channels between the tiles and the notch) as shapes on layer 31/0, which
+the kit's layer table does not define and no mask uses; the chip team may
+drop that layer. In release-1 one M2 wire of ``sino_data[32]`` ends closer
+to the notch's obstruction than the M2 spacing at (323.669, 205.083) um, on
+our side of the edge (sign-off's ``routing``, open); the kit's DRC deck
+finds nothing there, but a shape of the chip placed against the notch edge
+at that point would need the M2 spacing from it.
 
 What the views leave out
 ------------------------
