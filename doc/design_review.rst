@@ -87,6 +87,10 @@ First review
        report puts ``u_tile_1``, ``u_tile_4`` and ``u_tile_6`` within 10 ps
        at SS and FF, ``u_tile_2``, ``u_tile_3`` and ``u_tile_7`` 15 to 30 ps
        early at both corners, and ``u_tile_0`` and ``u_tile_5`` 12.4 and 10.6 ps late at SS.
+       Run release-1 (routed and extracted): all eight tiles within 10 ps
+       at FF (-5.3 to +6.4 ps); at SS ``u_tile_4`` -29.9 ps, ``u_tile_3``
+       -13.8 ps and ``u_tile_6`` +10.7 ps, the others within. 946 hold
+       buffers at the cluster's clock-tree and global-route stages.
    * - R6
      - At angle 0 with shift -8 the window must start on word 1. Reading
        word ``w`` of the even bank and ``w+1`` of the odd bank gives words 0

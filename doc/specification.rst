@@ -620,7 +620,14 @@ behind the register tree's feed, one at a time, until the latest tile is
 within 8 ps of its target (two in cluster-clock-2). The near columns are
 then padded, one ``BUFx12`` at a time between the trunk node and the pin
 buffers, until their mean offset over SS and FF is within 10 ps of the
-target. A pin that is then still late by more than 4 ps gets a ``BUFx12``,
+target. The balance works on placement parasitics, and they do not yet
+hold once routed: in release-1 the clock-tree stage put all tiles within
+-6.9 to +6.7 ps, while the routed trunk reached the far columns about
+30 ps sooner at SS (``u_tile_4`` -29.9 ps, ``u_tile_3`` -13.8 ps; all
+within -5.3 to +6.4 ps at FF). The two feed delay buffers that the
+estimate called for then cost the scan inputs into the far tiles their
+setup (-32.3 ps). Balancing on an estimate of the trunk that matches its
+routed delay is open. A pin that is then still late by more than 4 ps gets a ``BUFx12``,
 and one that is early by more than 4 ps a ``BUFx8``.
 
 **Latency.** The stage report ``4_cts_clock_latency.rpt`` splits the clock

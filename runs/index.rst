@@ -306,5 +306,17 @@ logic, without SRAMs or tiles.
      - not routed
      -
      - :doc:`cluster-clock-2`
+   * - release-1
+     - both
+     - a627a3b, then 0392a7a and 6c4dc64; release commit efb47e6
+     - GDS; tile SIGNOFF PASS, cluster SIGNOFF FAIL on slack, electrical, routing
+     - tile +258.5, cluster -32.3
+     - cluster -0.45 ns
+     - tile +4.0, cluster +3.1
+     - 0
+     - cluster 1 (router, at the notch edge)
+     - tile 5,242, cluster 4,968
+     - :doc:`release-1`
+
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.

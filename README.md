@@ -10,79 +10,85 @@ OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
 <img src="runs/pictures/bp_cluster_final.png" alt="bp_cluster after routing" width="480">
 
-**Status: not signed off.** `bp_tile` is signed off: SIGNOFF PASS in run
-tile-route-4 (commit d3b8b1e). `bp_cluster`, rebuilt with every change made
-since cluster-route-1, routed clean in run cluster-route-5 (commit 8e2f307)
-and passes 28 sign-off checks, among them setup (+19.0 ps), hold (+5.8 ps),
-slew, IR drop (0.69%), DRC and LVS. The comparison with the RTL stays open:
-it cannot match the registers of the pixel buffers since their head
-registers were added, and that cause is not yet found. Flat timing misses
-hold by 8.3 ps on one path from `u_tile_2`, and the tile clock offset and
-one clock repeater's slew stay over their limits. Each open item stands in
-`signoff/pending` with its figure. The RTL was frozen at commit 8d98d8f, and
-changed after it only as the specification's "RTL freeze" section lists,
-each change with its reason.
+**Release 1.0: commit efb47e6, run release-1. Not signed off.** `bp_tile`
+is signed off: SIGNOFF PASS in the release run (28 checks). `bp_cluster`
+ends in SIGNOFF FAIL on three open items, each in `signoff/pending` with its
+figure and cause: setup -32.3 ps at SS on 32 endpoints (input paths from
+`pix_ready` and the scan inputs, and the pixel buffers' head refill),
+11 pins at SS and 17 at FF up to 7.6 ps over the 320 ps slew limit, and one
+router spacing violation against the notch's obstruction. Its other 25
+sign-off checks pass, among them the comparison with the RTL, hold, DRC,
+LVS and IR drop. The release bars of `signoff run --release` were run on
+the release commit; their verdicts are in `runs/release-1.rst`. The RTL was
+frozen at commit 8d98d8f, and changed after it only as the specification's
+"RTL freeze" section lists, each change with its reason.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`, each with its commit.
+release-1 is the release run from an empty build (`runs/release-1.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | tile-route-4 |
-| worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | tile-route-4 |
-| worst setup slack, `bp_cluster`, SS, extracted | 0 | +19.0 ps | cluster-route-5 |
-| worst hold slack, `bp_cluster`, FF, extracted | 0 | +5.8 ps | cluster-route-5 |
-| flat timing across both levels, func and shift, setup SS, hold SS and FF | 0 | hold -8.3 ps at FF from `u_tile_2` to the spine (open); +13.6 ps into a tile, +4.0 ps inside a tile | tile-route-4 with cluster-route-5 |
-| clock slew on the tree, 80 ps; tile clock pins 40 ps SS / 25 ps FF | | tile 71.1 ps; cluster 88.0 ps at one repeater at SS (open), tile pins 26.6 / 14.8 ps | tile-route-4, cluster-route-5 |
-| tile port registers against their spine registers, SS and FF | 10 ps (review item R5) | -15.6 to +52.4 ps at SS, -10.8 to +39.9 ps at FF; four tiles within (open) | cluster-route-5 |
-| hold buffers in the final database | | tile 822 (was 1,193), cluster 1,024 (was 4,166; 219 into tiles, 56 on scan paths) | tile-route-4, cluster-route-5 |
-| top clock latency, SS (sign-off's mean at its registers) | | 500 ps, skew 34 ps | cluster-route-5 |
-| subimage cycles at four lanes | 8,700/4 + 200, goal at most 2,400 | 1,819 | function-1, tile `workload` |
-| cluster cycles per 8,192 pixels | at most 2,400 | 2,048 | function-1, cluster `workload` |
-| the same after a 4,000-cycle `pix_ready` stall | at most 2,400 | 2,048 | function-1, cluster `pixstall` |
-| lane latency, bank address to child write | at most 9 cycles | 9 in passes 1 to 3 | `make lane-latency` |
-| tile cells, synthesis / placed (planned 24,000, ceiling 72,000) | | 33,857 / 36,255 | tile-route-4 |
-| top cells of its own, synthesis / placed (planned 14,000, ceiling 42,000) | | 28,181 / 31,050 | cluster-route-5 |
-| starting tile utilization | 52% | 52.3% (55.5% routed) | tile-place-1, tile-route-4 |
-| SLVT share of instances | at most 28% at each level | routed: tile 24.5%, top 3.0% | tile-route-4, cluster-route-5 |
+| sign-off verdict | SIGNOFF PASS | tile PASS; cluster FAIL on slack, electrical, routing (open) | release-1 |
+| worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-1 |
+| worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-1 |
+| worst setup slack, `bp_cluster`, SS, extracted | 0 | -32.3 ps on 32 endpoints: `pix_ready` and scan inputs, head refill (open; cluster-route-5: +19.0) | release-1 |
+| worst hold slack, `bp_cluster`, FF, extracted | 0 | +3.1 ps | release-1 |
+| netlist against the RTL (sign-off `rtl`) | every output and register | proved at both levels | release-1 |
+| slew, capacitance, fanout | 320 ps slew | tile clean; cluster 11 pins at SS, 17 at FF, worst 327.6 ps (open) | release-1 |
+| flat timing across both levels, func and shift, setup SS, hold SS and FF | 0 | hold from tiles into the spine -14.5 ps at SS, -11.7 ps at FF; setup -8.9 ps in the spine (open); +4.0 ps hold inside a tile, +24.5 ps into tiles | release-1 |
+| clock slew on the tree, 80 ps; tile clock pins 40 ps SS / 25 ps FF | | tile 49.5 ps; cluster 57.9 ps, tile pins 26.9 / 15.0 ps | release-1 |
+| tile port registers against their spine registers, SS and FF | 10 ps (review item R5) | FF -5.3 to +6.4 ps; SS -29.9 to +10.7 ps, three tiles over (open) | release-1 |
+| top clock latency, SS (sign-off's mean at its registers) | | 550 ps, skew 32 ps | release-1 |
+| subimage cycles at four lanes | 8,700/4 + 200, goal at most 2,400 | 1,819 | release-1, tile `workload` |
+| cluster cycles per 8,192 pixels | at most 2,400 | 2,048 | release-1, cluster `workload` |
+| the same after a 4,000-cycle `pix_ready` stall | at most 2,400 | 2,048 | release-1, cluster `pixstall` |
+| lane latency, bank address to child write | at most 9 cycles | 9 in passes 1 to 3 | release-1, `make lane-latency` |
+| tile cells, synthesis / placed (planned 24,000, ceiling 72,000) | | 33,857 / 36,255 | release-1 |
+| top cells of its own, synthesis / placed (planned 14,000, ceiling 42,000) | | 28,878 / 31,611 | release-1 |
+| starting tile utilization | 52% | 52.3% (55.5% routed) | tile-place-1, release-1 |
+| SLVT share of instances | at most 28% at each level | tile 24.5%, top 4.7% | release-1 |
 | channels between tiles | at most 12 um | 11.958 um | cluster-place-3 |
 | bounding box, notch | 1.5:1, notch 0.40 W x 0.45 H | 539.46 x 359.64 um, notch 215.8 x 161.8 um | cluster-route-1 |
-| die area of the L | | 159,089 um2 | cluster-route-1 |
-| static IR drop, each SRAM at 1.5 mW | 0.6% tile, 1.4% cluster, 2% together | tile 0.36%, cluster 0.69%, together 1.06% | tile-route-4, cluster-route-5 |
-| routing layers | tile M6, top M7, power M8/M9 | as specified, 0 router markers at both levels | tile-route-4, cluster-route-5 |
-| DRC, LVS | clean | clean at both levels | tile-route-4, cluster-route-5 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 19 | function-1 |
-| coverage, lines and branches | 90% | 100% at both levels | function-1, and in CI |
-| scan chains shifted through the final netlists | every chain | tile 4 of 4, cluster 38 of 38 | tile-route-4, cluster-route-5 |
-| longest scan chain | 1,532 flops | tile 1,532, spine 1,416 (placed) | tile-route-4, cluster-route-2 |
-| estimated against extracted capacitance, nets over 20 um by main layer | median within 5%, 90% within 15% | global-route estimate: median within 5% on 6 of 11 layer groups, at best 77.9% within 15% (open) | correlate-1 |
-| stage setup slack above sign-off | within each stage's margin | within at both levels (margins 40, 45, 50 ps) | correlate-1 |
+| static IR drop, each SRAM at 1.5 mW | 0.6% tile, 1.4% cluster, 2% together | tile 0.36%, cluster 0.69%, together 1.06% | release-1 |
+| power at TT, sustained workload | | tile 62.0 mW, cluster 518.4 mW (tiles 495.9 mW) | release-1 |
+| routing layers | tile M6, top M7, power M8/M9 | as specified | release-1 |
+| DRC (the kit's deck), LVS | clean | clean at both levels | release-1 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | release-1 |
+| coverage, lines and branches | 90% | 100% at both levels | release-1, and in CI |
+| scan chains shifted through the final netlists | every chain | tile 4 of 4, cluster 38 of 38 | release-1 |
+| longest scan chain | 1,532 flops | tile 1,532, spine 1,416 | release-1 (`make chain-length`) |
+| estimated against extracted capacitance, nets over 20 um by main layer | median within 5%, 90% within 15% | global-route estimate: median within 5% on 5 of 11 groups, at best 89.5% within 15% (open) | release-1 |
+| stage setup slack above sign-off | within each stage's margin | within at every stage but the cluster's clock tree, 76.8 ps against 45 (open) | release-1 |
 
-Other open items, each in its run record:
+Open items, each in `signoff/pending` or in its run record:
 
-- The tile clock trunk brings four tiles' port registers within 10 ps of the
-  spine registers that face them at both corners. The far tile `u_tile_4` is
-  late by its trunk and `u_tile_3` by about 20 ps (cluster-route-5).
-- One repeater on the clock net, 132 um from the `clk` port, sees 88.0 ps at
-  SS against the 80 ps clock slew limit (cluster-route-5).
-- cluster-route-2 to -5 were built on tile views from tile-route-4's first
-  build; the signed-off second build differs in its post-tree repair only.
-  Flat timing read the signed-off tile, and its one miss comes from that
-  difference and `u_tile_2`'s early clock.
-- The timing ECO is the last stage of both levels in `make signoff`. It was
-  not run on cluster-route-5, whose setup was met before it. On
-  cluster-route-1's database it completed with 0 router markers
-  (cluster-eco-1).
-- The fitted per-layer R and C bring the estimates' medians to extraction,
-  but no per-layer value puts 90% of long nets within 15%, because their
-  extracted coupling varies from net to net. The fitted values also raise
-  every stage's slack estimate, so the clock-tree and global-route margins
-  grew to 45 and 50 ps (correlate-1). The correlation of the final runs has
-  not been taken.
-- `make handoff` was built and checked on tile-route-3 and cluster-route-1
-  only; the cluster's set of that run fails its check on the stale scan ports.
-- Release 1.0 has not been made.
+- Cluster setup, -32.3 ps: 25 endpoints from `pix_ready` and 2 from scan
+  inputs lose their input budget because the register tree was delayed for
+  a far-tile lateness that the trunk's estimate gave and routing removed
+  (about 30 ps); 5 more are the pixel buffers' head refill (-8.9 ps). The
+  fix is to balance the trunk on routed or better-estimated delays; the ECO
+  met the paths in its own timer but could not route clean.
+- Cluster slew, 11 and 17 pins up to 7.6 ps over: the read pointers' fan-out
+  into the pixel buffers' entry compares, which the registers of
+  cluster-rtl-4 brought.
+- One router spacing violation between `sino_data[32]` and the notch's
+  obstruction; the kit's DRC deck finds nothing there.
+- Tile clock offsets at SS (review item R5): `u_tile_4` -29.9 ps,
+  `u_tile_3` -13.8 ps, `u_tile_6` +10.7 ps; FF is within 10 ps.
+- Flat timing: hold from the early tiles' port registers into the spine,
+  -14.5 ps at SS and -11.7 ps at FF, with the clock offsets above.
+- Correlation: no main-layer group has 90% of its nets within 15%, and the
+  cluster's clock-tree stage misses its margin.
+- The hand-off models' clock-to-output arcs lie about 11 ps above the routed
+  levels' own timing at SS (3 ps allowed), at both levels; input arcs agree
+  exactly. The cause is not found (`runs/release-1.rst`).
+- The timing ECO: on the release run its detailed route left router markers
+  at the notch edge twice, so its repair was not used.
+- Power at SS and FF, by sign-off's own power check at those corners, is in
+  the integration notes for the tile; the cluster's figures at SS and FF
+  are not in the release record.
 
 ## Building and testing
 
@@ -116,6 +122,13 @@ Other targets:
     make bp_cluster-ir-estimate static drop of each rail on the placed cluster (OpenROAD's solver)
     make handoff                GDS, LEF, Liberty, netlists, SPEF, SDC and manifest of both levels, checked
     make signoff                both levels from a clean checkout to GDS, own checks, signoff
+    make release-build          make signoff with --record, then make handoff (the release run)
+    make release-signoff        signoff run --release for the tile, then the cluster
+
+Power at another corner, by sign-off's own power check:
+
+    signoff run signoff/bp_tile_power.toml --only power -D power_corner=SS --out build/signoff/power_tile_SS
+    signoff run signoff/bp_cluster_power.toml --only power -D power_corner=FF --out build/signoff/power_cluster_FF
 
 Checks of our own, each run by `make signoff` (doc/verification.rst, "Layout
 checks of our own"):
@@ -135,8 +148,10 @@ checks of our own"):
     make bp_cluster-flat        flat timing of both levels from sign-off's outputs, func and shift
     make -f tests/checks.mk checks-faults   each of them on its bad input
 
-`signoff run` writes into `build/signoff/NAME`. A whole run takes about 15
-minutes for the tile and 45 for the cluster, most of it DRC.
+`signoff run` writes into `build/signoff/NAME`. A whole run with `-j 8`
+took 13 minutes for the tile and 50 for the cluster in release-1, most of
+it DRC. The flow from an empty build took about 37 minutes for the tile
+and 70 for the cluster to its final report, at 8 and 12 threads.
 
 ## Layout of the repository
 
