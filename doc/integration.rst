@@ -183,36 +183,40 @@ reference pin of every port delay. The models state the tree's latency as
      - mean at the port registers (ps)
    * - ``clk``
      - SS
-     - 216.4 to 310.2
-     - 492.6
+     - 288.4 to 329.3
+     - 549.8
    * - ``clk``
      - TT
-     - 177.6 to 262.5
-     - 375.6
+     - 225.3 to 247.1
+     - 413.2
    * - ``clk``
      - FF
-     - 155.6 to 236.0
-     - 309.2
+     - 188.3 to 200.3
+     - 335.7
    * - ``reg_clk``
      - SS
-     - 56.0 to 60.5
-     - 66.7
+     - 55.9 to 61.6
+     - 67.7
    * - ``reg_clk``
      - TT
-     - 41.7 to 45.0
-     - 49.0
+     - 41.5 to 46.0
+     - 49.7
    * - ``reg_clk``
      - FF
-     - 33.5 to 36.1
-     - 38.8
+     - 33.3 to 37.0
+     - 39.4
 
-The model figures are the rising edge of each clock pin's arcs in the
-hand-off models of run cluster-route-1. The means are from the whole sign-off
-run of that database, in mode ``func``, which times the clock port through
-the SDC's ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate, while the
-models have neither. We have not yet traced the rest of the difference
-between the two (about 180 ps at SS), so the chip team should take the clock
-latency from the sign-off figures until the two are reconciled.
+The model figures are the rising edge of each clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` in the hand-off models
+of run release-1. The means are sign-off's clock arrival figures of the
+same run, in mode ``func``, which times the clock port through the SDC's
+``BUFx4_ASAP7_75t_L`` driver and with the 5% derate, while the models have
+neither. We have not traced the rest of the difference between the two
+(about 220 ps at SS for ``clk``), so the chip team should take the clock
+latency from the sign-off figures until the two are reconciled. The
+cluster's ``clk`` latency grew from 492.6 ps (cluster-route-1) to 549.8 ps
+at SS: the register tree's feed now holds two delay buffers that balance it
+against the tile clock trunk (``runs/cluster-clock-2.rst``).
 
 Tile clock pin
 ~~~~~~~~~~~~~~
@@ -346,6 +350,10 @@ The power and drop figures so far:
    * - power of the cluster, sustained workload, TT
      - 518.4 mW, of which 495.9 mW in the eight tiles
      - release-1
+   * - power of the cluster at SS / FF, each tile at the same corner
+     - 484.0 / 590.6 mW: the spine's own 18.6 / 29.5 mW (22.5 mW at TT)
+       and eight tiles at 58.2 / 70.1 mW
+     - release-1
    * - power of one tile, tile workload, SS / TT / FF
      - 58.2 / 62.0 / 70.1 mW, of which 35.9 mW in the SRAMs at each
      - release-1
@@ -363,9 +371,10 @@ SS and FF figures come from sign-off's power check at those corners
 and ``FF``) on the release run's tile. The SRAMs count 1.5 mW each at every
 corner, as the limits set it, since their model has no power. The
 cluster's power at SS and FF is the same check with
-``signoff/bp_cluster_power.toml``; it counts each tile with its TT run, so
-the cluster at a corner is its own power there plus eight times the tile's
-at that corner.
+``signoff/bp_cluster_power.toml``; it counts each tile with its TT run
+(514.5 mW at SS and 525.4 mW at FF as it reports them), so the cluster at a
+corner is its own power there, that total less the tiles' 495.9 mW, plus
+eight times the tile's at that corner.
 
 The notch
 ---------

@@ -329,3 +329,42 @@ SS, as ``clock-offset`` reports. The port class is printed and not judged:
 its worst, -75.2 ps from ``scan_in[16]`` into ``u_tile_4``, is the
 cluster's own sign-off path read against the mean over both levels'
 registers.
+
+Hand-off set
+------------
+
+``make handoff`` after the fixes above (533 s) built every view of both
+levels into ``build/handoff`` and its check passed on files, manifest and
+checksums, LEF pins against netlist ports and Liberty pins, edges and
+layers, and the notch of the cluster's LEF and GDS (layer 31/0, the flow's
+placement blockages, is noted and not judged). It fails on the models'
+output timing:
+
+::
+
+    bp_tile: 270 signal ports ... 1347 port timings compared, largest difference
+      0.00 ps on inputs, 12.07 ps on outputs with nets of up to 5.52 ps
+    bp_cluster: 380 signal ports ... 1680 port timings compared, largest difference
+      0.00 ps on inputs, 11.83 ps on outputs with nets of up to 102.28 ps
+    check_handoff: 340 failures
+
+Every failure is a clock-to-output arc that the model gives 2.5 to 3.2%
+above the routed level's own timing (at SS ``in_free`` of the tile:
+356.8 ps in the model, 345.5 ps routed), against the 3 ps that the
+integration notes allow; setup and hold of every input agree to 0.00 ps.
+The cause is not found. Ruled out on the release tile, by timing the path
+in a session of its own: the SDC's derates (the model stays at 356.8 ps
+when written with every derate at 1.0), the tree-built flag of the
+constraints, and the load (the model is above the routed figure already
+at its smallest load of 1.44 fF).
+
+Power at SS and FF
+------------------
+
+Sign-off's power check at the other corners
+(``signoff/bp_tile_power.toml`` and ``signoff/bp_cluster_power.toml`` with
+``--only power -D power_corner=SS`` or ``FF``, on this run's databases):
+the tile 58.2 mW at SS and 70.1 mW at FF (62.0 mW at TT); the cluster's
+check counts each tile with its TT run and gives 514.5 and 525.4 mW, so
+its own share is 18.6 mW at SS and 29.5 mW at FF (22.5 mW at TT), and the
+cluster with its tiles at the same corner 484.0 mW at SS and 590.6 mW at FF.

@@ -11,15 +11,22 @@ OpenROAD-flow-scripts and our own Tcl and Python hooks.
 <img src="runs/pictures/bp_cluster_final.png" alt="bp_cluster after routing" width="480">
 
 **Release 1.0: commit efb47e6, run release-1. Not signed off.** `bp_tile`
-is signed off: SIGNOFF PASS in the release run (28 checks). `bp_cluster`
+is signed off: SIGNOFF PASS in the release run, also at the release bars
+(29 checks). `bp_cluster`
 ends in SIGNOFF FAIL on three open items, each in `signoff/pending` with its
 figure and cause: setup -32.3 ps at SS on 32 endpoints (input paths from
 `pix_ready` and the scan inputs, and the pixel buffers' head refill),
 11 pins at SS and 17 at FF up to 7.6 ps over the 320 ps slew limit, and one
 router spacing violation against the notch's obstruction. Its other 25
 sign-off checks pass, among them the comparison with the RTL, hold, DRC,
-LVS and IR drop. The release bars of `signoff run --release` were run on
-the release commit; their verdicts are in `runs/release-1.rst`. The RTL was
+LVS and IR drop. The release run built both levels from an empty build at
+commit a627a3b; its `make signoff` stopped in the cluster's ECO stage, and
+after two fixes outside the flow's stages (0392a7a, 6c4dc64) the rest of
+it ran in the same checkout, as `runs/release-1.rst` lists step by step.
+`make handoff` builds every view of both levels, and its check fails only
+on the models' clock-to-output arcs (open). The release bars of
+`signoff run --release` were run on the release commit; their verdicts are
+in `runs/release-1.rst`. The RTL was
 frozen at commit 8d98d8f, and changed after it only as the specification's
 "RTL freeze" section lists, each change with its reason.
 
@@ -52,7 +59,7 @@ release-1 is the release run from an empty build (`runs/release-1.rst`).
 | channels between tiles | at most 12 um | 11.958 um | cluster-place-3 |
 | bounding box, notch | 1.5:1, notch 0.40 W x 0.45 H | 539.46 x 359.64 um, notch 215.8 x 161.8 um | cluster-route-1 |
 | static IR drop, each SRAM at 1.5 mW | 0.6% tile, 1.4% cluster, 2% together | tile 0.36%, cluster 0.69%, together 1.06% | release-1 |
-| power at TT, sustained workload | | tile 62.0 mW, cluster 518.4 mW (tiles 495.9 mW) | release-1 |
+| power, sustained workload, SS / TT / FF | | tile 58.2 / 62.0 / 70.1 mW; cluster 484.0 / 518.4 / 590.6 mW | release-1 |
 | routing layers | tile M6, top M7, power M8/M9 | as specified | release-1 |
 | DRC (the kit's deck), LVS | clean | clean at both levels | release-1 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | release-1 |
@@ -86,9 +93,6 @@ Open items, each in `signoff/pending` or in its run record:
   exactly. The cause is not found (`runs/release-1.rst`).
 - The timing ECO: on the release run its detailed route left router markers
   at the notch edge twice, so its repair was not used.
-- Power at SS and FF, by sign-off's own power check at those corners, is in
-  the integration notes for the tile; the cluster's figures at SS and FF
-  are not in the release record.
 
 ## Building and testing
 
