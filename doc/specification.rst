@@ -1116,6 +1116,59 @@ Under the fitted RC the same databases read up to 31.6, 39.7 and 46.0 ps
 above sign-off, so the stage figures of the next routed runs will sit higher
 than these.
 
+**Release run.** The final routed tile and top of run release-1, with the
+fitted RC, from ``make bp_tile-correlate`` and ``make bp_cluster-correlate``
+(the full tables, with the placement estimate, are in the run's record).
+Global-route estimate against extraction, nets over 20 um of routed wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - main layer (nets)
+     - median error
+     - 90th percentile of the error
+     - nets within 15%
+   * - tile
+     - M2 (76), M3 (1,743), M4 (224), M5 (713), M6 (5)
+     - -2.2, -1.9, +5.3, -7.9, +6.1%
+     - 15.5, 23.0, 37.1, 32.5, 40.3%
+     - 89.5, 72.7, 66.1, 50.1, 60.0%
+   * - top
+     - M2 (1,034), M3 (846), M4 (1,351), M5 (67), M6 (816), M7 (4)
+     - +5.8, +10.0, -2.3, +18.4, -0.8, -3.4%
+     - 26.4, 70.8, 22.8, 64.0, 26.8, 15.4%
+     - 70.9, 56.0, 73.3, 40.3, 67.0, 75.0%
+
+Five of eleven groups have their median within 5%, and none has 90% of its
+nets within 15%: the target stays missed (open). Each stage's worst setup
+slack above sign-off's, in ps, against the margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - tile
+     - top
+   * - placement
+     - 40 ps
+     - +28.2
+     - -4.8 (flow mode)
+   * - clock tree
+     - 45 ps
+     - -0.8
+     - +76.8 (miss)
+   * - global route
+     - 50 ps
+     - +0.3
+     - +28.0
+
+The top's clock-tree stage misses its margin because the tile clock trunk's
+estimate to the far tiles is slower than its routed delay; the same
+estimate delayed the register tree and cost the top its setup in release-1
+(review item R5, open).
+
 RTL freeze
 ----------
 
