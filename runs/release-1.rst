@@ -368,3 +368,34 @@ the tile 58.2 mW at SS and 70.1 mW at FF (62.0 mW at TT); the cluster's
 check counts each tile with its TT run and gives 514.5 and 525.4 mW, so
 its own share is 18.6 mW at SS and 29.5 mW at FF (22.5 mW at TT), and the
 cluster with its tiles at the same corner 484.0 mW at SS and 590.6 mW at FF.
+
+Release bars
+------------
+
+On the release commit efb47e6, in the release run's checkout, each with
+its own output folder so that the checks reading ``build/signoff`` kept
+theirs (``--out build/signoff/release_bp_tile`` and ``release_bp_cluster``;
+the cluster's check of levels read the tile's run of the same GDS in
+``build/signoff/bp_tile``):
+
+::
+
+    signoff run signoff/bp_tile.toml --release -j 6
+    SIGNOFF PASS bp_tile: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    (800 s)
+
+    signoff run signoff/bp_cluster.toml --release -j 8
+    SIGNOFF FAIL bp_cluster (not signed off): 27 passed; failed: routing, slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt
+    (2,687 s)
+
+At the release bars a pending row excuses nothing, so the cluster fails on
+its three open sign-off items. ``structure`` passes with the ``[[allow]]``
+entry of the release commit, and ``record`` passes 17 of 17 against the
+figures that the run recorded. ``lock`` is not applicable in the checkout,
+which has no copy of the locked limits beside it; ``signoff lock`` in the
+project's own working tree on the same commit gave LOCK PASS (2 of 2 locked
+files equal).
+
+Remaining wall times: ``make bp_cluster-flat`` 753 s (exit 2, the misses
+above), ``make handoff`` 533 s (exit 2, the models' output arcs).

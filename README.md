@@ -25,8 +25,9 @@ after two fixes outside the flow's stages (0392a7a, 6c4dc64) the rest of
 it ran in the same checkout, as `runs/release-1.rst` lists step by step.
 `make handoff` builds every view of both levels, and its check fails only
 on the models' clock-to-output arcs (open). The release bars of
-`signoff run --release` were run on the release commit; their verdicts are
-in `runs/release-1.rst`. The RTL was
+`signoff run --release` were run on the release commit: SIGNOFF PASS for
+`bp_tile` (29 checks), SIGNOFF FAIL for `bp_cluster` (27 pass; routing,
+slack and electrical fail). The RTL was
 frozen at commit 8d98d8f, and changed after it only as the specification's
 "RTL freeze" section lists, each change with its reason.
 
@@ -37,7 +38,7 @@ release-1 is the release run from an empty build (`runs/release-1.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | tile PASS; cluster FAIL on slack, electrical, routing (open) | release-1 |
+| sign-off verdict, at the release bars | SIGNOFF PASS | tile PASS; cluster FAIL on slack, electrical, routing (open) | release-1 |
 | worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-1 |
 | worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-1 |
 | worst setup slack, `bp_cluster`, SS, extracted | 0 | -32.3 ps on 32 endpoints: `pix_ready` and scan inputs, head refill (open; cluster-route-5: +19.0) | release-1 |
