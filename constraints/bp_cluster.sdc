@@ -53,6 +53,18 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
+# The flow's own mode repairs hold from the tiles with a further 5% on their views' early
+# arcs. Flat timing of release-1 found hold from tile port registers into the spine 14.8 ps
+# worse at FF than the views gave (-11.7 against +3.1 ps), and the views' clock-to-output
+# arcs lie 2.5 to 3.2% above the routed tile's own timing; 10% of an arc of about 200 ps at
+# FF covers both. Sign-off's modes and the level's own views keep the 5%.
+if {$mode eq "flow" && ![info exists ::env(TIMING_MODEL)]} {
+  foreach tile [get_cells -filter "ref_name == bp_tile" *] {
+    if {![get_property $tile is_hierarchical]} {
+      set_timing_derate -early -cell_delay 0.90 $tile
+    }
+  }
+}
 
 source /opt/signoff/sdc.tcl
 
@@ -100,6 +112,25 @@ set_input_delay {*}$register_outside -max 380 [get_ports {scan_in[37]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[37]}]
 set_output_delay {*}$register_outside -max 380 [get_ports {scan_out[37]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[37]}]
+
+# In func mode a tile's scan inputs carry no function: each reaches only the SI pins of
+# scan flops inside the tile, whose SE pins follow scan_en, held at 0 here, so no value on
+# them is ever captured (tests/check_tile_scan_inputs.py proves that structure on the
+# tile's final netlist). The timer keeps an SI check under SE at 0, and the tile's view
+# keeps the arcs, so the cluster drops these paths here; shift mode times them. Flat timing
+# reads the tiles as netlists and keeps them, as information on its port paths.
+if {$mode eq "func"} {
+  set tile_scan_inputs {}
+  foreach tile [get_cells -filter "ref_name == bp_tile" *] {
+    if {![get_property $tile is_hierarchical]} {
+      lappend tile_scan_inputs {*}[get_pins [get_full_name $tile]/scan_in*]
+    }
+  }
+  if {[llength $tile_scan_inputs]} {
+    # Tile scan inputs in func mode: no function while scan_en is 0, as above.
+    set_false_path -to $tile_scan_inputs
+  }
+}
 
 # Resets
 

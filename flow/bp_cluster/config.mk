@@ -97,6 +97,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/post_route.tcl
 export LONG_NET_UM = 100
 export REPEATER_UM = 150
 export LONG_NET_SLEW_MARGIN = 20
+# Every repair_design keeps 10% of the slew limit: in release-1, 11 pins at SS and 17 at FF
+# ended 0.1 to 7.6 ps over the 320 ps limit once extracted, on fan-outs that the global-route
+# estimate had under it.
+export SLEW_MARGIN = 10
 
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/pre_final.tcl
@@ -124,6 +128,11 @@ do-ir-estimate:
 # timing ECO on the routed database
 export ECO_SDC = $(CLUSTER_SDC)
 export ECO_SETUP_MARGIN = 10
+# The ECO meets func, the mode that sign-off times at the core period; the flow's own mode also
+# times the tiles' scan inputs, which func drops.
+export ECO_MODE = func
+# Before any repair, the tile clock is balanced again on the extracted wires by Vt swaps.
+export ECO_CLOCK_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
 include $(COMMON_FLOW)/eco.mk
 
 # slew and capacitance of SLEW_STAGE at ss, tt and ff, one corner a session
@@ -187,14 +196,14 @@ FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_FLOW)/,outline.tcl floorplan.tcl pins.t
 FLOORPLAN_SETTINGS = CLUSTER_CORE_MARGIN TILE_MARGIN_UM CHANNEL_UM SPINE_UM MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS MODE SETUP_SLACK_MARGIN
 PLACE_INPUTS = $(addprefix $(CLUSTER_FLOW)/,scan_stitch.tcl place_report.tcl)
-PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
+PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SLEW_MARGIN
 CTS_INPUTS = $(addprefix $(CLUSTER_FLOW)/,pre_cts.tcl post_cts.tcl tile_clock.tcl stage_report.tcl clock_arrivals.tcl \
-  clock_latency.tcl) \
+  clock_latency.tcl port_buffers.tcl) \
   $(COMMON_FLOW)/timing_report.tcl $(COMMON_FLOW)/vt_cap.tcl $(COMMON_FLOW)/scan_reorder.tcl
 CTS_SETTINGS = CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN TECH_SETUP_MARGIN_CTS MIN_CLK_ROUTING_LAYER \
-  CLUSTER_TILE_CLOCK_REPEAT
+  CLUSTER_TILE_CLOCK_REPEAT LONG_NET_UM
 GRT_INPUTS = $(addprefix $(CLUSTER_FLOW)/,pre_route.tcl post_route.tcl long_nets.tcl)
-GRT_SETTINGS = TECH_SETUP_MARGIN_GRT LONG_NET_UM REPEATER_UM LONG_NET_SLEW_MARGIN
+GRT_SETTINGS = TECH_SETUP_MARGIN_GRT LONG_NET_UM REPEATER_UM LONG_NET_SLEW_MARGIN SLEW_MARGIN
 FINAL_INPUTS = $(addprefix $(CLUSTER_FLOW)/,pre_final.tcl supply_rc.tcl final_report.tcl)
 FINAL_SETTINGS = CORNERS
 GDS_INPUTS = $(TILE_RESULTS)/6_final.gds

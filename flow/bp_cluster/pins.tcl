@@ -46,8 +46,13 @@ set notch_y [expr {0.55 * [$die dy] / $dbu}]
 
 # Sinogram input, at the foot of the notch's vertical edge
 
+# These pins stand at twice the pitch of the others. At 0.144 um their vias down from M4 took
+# every M3 track beside them, and the router ended with a VIA23 on the last track before the
+# notch, whose M2 enclosure came 13 nm from the notch's obstruction (release-1, the one marker
+# of the flow's detailed route and of sign-off's routing check).
 set sino_pins [bus_pins {sino_valid sino_ready sino_tile* sino_view* sino_beat* sino_data*}]
-place_row $sino_pins M4 [expr {$notch_x - $pin_length / 2}] [on_track [expr {$notch_y + 1.0}]] $pin_pitch $pin_length
+set sino_pitch [expr {2 * $pin_pitch}]
+place_row $sino_pins M4 [expr {$notch_x - $pin_length / 2}] [on_track [expr {$notch_y + 1.0}]] $sino_pitch $pin_length
 
 # Pixel output, on the bottom edge below the channel between u_tile_2 and u_tile_3
 

@@ -18,6 +18,9 @@ estimate_parasitics -placement
 # tile clock trunk
 source $::env(CLUSTER_FLOW)/tile_clock.tcl
 
+# ports with long nets
+source $::env(CLUSTER_FLOW)/port_buffers.tcl
+
 # timing repair
 set ::env(SETUP_SLACK_MARGIN) $::env(TECH_SETUP_MARGIN_CTS)
 repair_timing_helper

@@ -209,7 +209,12 @@ foreach net $trunk_nets {
 }
 
 # legal sites for the new buffers
+# The balance below estimates clock wires on M6, where 72% of the trunk's length ran in
+# release-1 (M5 24%). Re-estimating that run's clock-tree database so, the offsets came within
+# 14.6 ps of the routed ones, and the far tiles' within 3.8 ps; on M5 they missed by up to
+# 18.2 ps, the far tile's trunk about 30 ps slow. The timing repair after this script keeps M5.
 detailed_placement
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # balance per tile
@@ -377,6 +382,7 @@ foreach tile $tiles {
 # Supplies are connected before the trunk is fixed, since global_connect skips cells that are
 # marked dont_touch.
 global_connect
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach inst $trunk_insts {
   set_dont_touch [get_cells [$inst getName]]

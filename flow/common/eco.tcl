@@ -6,6 +6,10 @@ set block [ord::get_db_block]
 file mkdir $::env(ECO_RESULTS)
 
 # constraints and parasitics as at sign-off
+# ECO_MODE names the mode that the repair meets, where it is not the flow's own.
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+  set ::env(MODE) $::env(ECO_MODE)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
@@ -13,15 +17,32 @@ set_wire_rc -clock -layer M5
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# clock balance by Vt swaps, which keep every wire (ECO_CLOCK_TCL sets ::clock_swaps)
+set ::clock_swaps 0
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_before $hold_before]
+puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps (mode %s)" $setup_before \
+  $hold_before $::env(MODE)]
 
-# A level that meets setup keeps its database as it is.
+# A level that meets setup keeps its wires: it is written again only if the clock changed.
 if {$setup_before >= 0} {
-  puts "eco: setup is met, nothing to repair"
-  close [open $::env(ECO_RESULTS)/unchanged w]
+  if {$::clock_swaps == 0} {
+    puts "eco: setup is met, nothing to repair"
+    close [open $::env(ECO_RESULTS)/unchanged w]
+    exit
+  }
+  puts "eco: setup is met; $::clock_swaps clock cells swapped in Vt, every wire kept"
+  write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
   exit
+}
+# The balanced database stands should the repaired one not route clean.
+if {$::clock_swaps > 0} {
+  write_db $::env(ECO_RESULTS)/6_eco_balanced.odb
 }
 
 # repair
@@ -130,7 +151,14 @@ check_placement
 set ::env(DRC_REPORT) $drc_report
 if {[catch {source $::env(COMMON_FLOW)/drc_markers.tcl} message]} {
   write_db $::env(ECO_RESULTS)/6_eco_failed.odb
-  error $message
+  if {$::clock_swaps == 0} {
+    error $message
+  }
+  # The repair is dropped, and the clock swaps, which changed no wire, go on alone.
+  puts "eco: the repaired route is not clean ($message); its repair is dropped, and the database with $::clock_swaps clock swaps alone is written"
+  file rename -force $::env(ECO_RESULTS)/6_eco_balanced.odb $::env(ECO_RESULTS)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+  exit
 }
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
