@@ -81,17 +81,6 @@ proc write_segments {out title stages inside} {
   puts $out [format "%s total %.1f ps" $line [expr {$previous * 1e12}]]
 }
 
-proc port_register_insertion {corner} {
-  set file $::env(TILE_VIEWS)/bp_tile_${corner}_port_clock.txt
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {mean ([-0-9.]+) max} $text -> mean]} {
-    error "clock_latency: no mean arrival in $file"
-  }
-  return [expr {$mean * 1e-12}]
-}
-
 set latency_file $::env(REPORTS_DIR)/$::report_stage\_clock_latency.rpt
 set out [open $latency_file w]
 puts $out "Clock latency by segment in ps, each with its number of stages"
@@ -114,7 +103,7 @@ foreach {scene corner} {slow ss fast ff} {
     set pin [get_pins [get_full_name $tile]/clk]
     set stages [clock_stages $pin $scene]
     lappend stages [list "" sink [clock_pin_arrival $pin $scene]]
-    write_segments $out "[get_full_name $tile] port registers" $stages [port_register_insertion $corner]
+    write_segments $out "[get_full_name $tile] port registers" $stages [port_register_delay $corner]
   }
 }
 close $out

@@ -221,17 +221,6 @@ estimate_parasitics -placement
 # Each tile pin should see the mean clock arrival at the spine registers that exchange data with
 # that tile, less the tile's own insertion delay to its port registers (from its views). The
 # offset of a tile is its pin's arrival less that target, averaged over SS and FF.
-proc port_insertion {corner} {
-  set file $::env(TILE_VIEWS)/bp_tile_${corner}_port_clock.txt
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {mean ([-0-9.]+) max} $text -> mean]} {
-    error "tile_clock: no mean arrival in $file"
-  }
-  return [expr {$mean * 1e-12}]
-}
-
 proc spine_neighbours {tile} {
   set pins {}
   foreach path_end [find_timing_paths -to [get_pins $tile/*] -group_path_count 10000 -endpoint_path_count 1] {
@@ -264,7 +253,7 @@ proc tile_clock_errors {tiles} {
       foreach pin $neighbours {
         set sum [expr {$sum + [clock_pin_arrival $pin $scene]}]
       }
-      set target [expr {$sum / [llength $neighbours] - [port_insertion $corner]}]
+      set target [expr {$sum / [llength $neighbours] - [port_register_delay $corner]}]
       set arrival [clock_pin_arrival [get_pins $tile/clk] $scene]
       if {$arrival eq ""} {
         error "tile_clock: no clock arrival at $tile/clk"
