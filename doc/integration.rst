@@ -135,8 +135,11 @@ Pins
      - M9 straps over the lower band of the L
      - M9
 
-Pins are 0.384 um long at a 0.144 um pitch (0.096 um on the bottom edge), on
-the M4 or M5 tracks. The tile's own pins are all on its bottom edge on M5.
+Pins are 0.384 um long, on the M4 or M5 tracks, at a 0.144 um pitch on the
+left edge, 0.288 um on the notch's edge and 0.096 um on the bottom edge. The
+sinogram pins stand at twice the left edge's pitch because at 0.144 um their
+vias took every M3 track beside them, and the router left a spacing
+violation against the notch's obstruction (release-1). The tile's own pins are all on its bottom edge on M5.
 
 Clocks and port timing
 ----------------------
@@ -167,6 +170,13 @@ synchronized reset.
    * - ``scan_in[37]``, ``scan_out[37]``
      - ``reg_clk``
      - 380 ps
+
+In ``func`` the paths from the scan inputs into the tiles' ``scan_in`` pins
+are false: with ``scan_en`` at 0 the tiles' scan flops capture their D
+inputs and never SI. The tiles' models keep those arcs, because they are
+written with ``scan_en`` free, so the chip's own functional constraints need
+the same exception where they time through the cluster's netlist with the
+tiles as models. ``shift`` times them at its 10 ns period.
 
 Budgets count from the mean clock arrival at the cluster's port registers,
 so the chip must deliver its own clock to the neighbouring registers at that

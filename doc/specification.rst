@@ -620,15 +620,29 @@ behind the register tree's feed, one at a time, until the latest tile is
 within 8 ps of its target (two in cluster-clock-2). The near columns are
 then padded, one ``BUFx12`` at a time between the trunk node and the pin
 buffers, until their mean offset over SS and FF is within 10 ps of the
-target. The balance works on placement parasitics, and they do not yet
-hold once routed: in release-1 the clock-tree stage put all tiles within
--6.9 to +6.7 ps, while the routed trunk reached the far columns about
-30 ps sooner at SS (``u_tile_4`` -29.9 ps, ``u_tile_3`` -13.8 ps; all
-within -5.3 to +6.4 ps at FF). The two feed delay buffers that the
-estimate called for then cost the scan inputs into the far tiles their
-setup (-32.3 ps). Balancing on an estimate of the trunk that matches its
-routed delay is open. A pin that is then still late by more than 4 ps gets a ``BUFx12``,
+target. A pin that is then still late by more than 4 ps gets a ``BUFx12``,
 and one that is early by more than 4 ps a ``BUFx8``.
+
+The balance works on placement parasitics, and these do not quite hold once
+routed. In release-1 the clock-tree stage put every tile within -6.9 to
++6.7 ps, while the routed trunk reached the far columns about 30 ps sooner
+at SS (``u_tile_4`` -29.9 ps, ``u_tile_3`` -13.8 ps; at FF all within -5.3
+to +6.4 ps). Two things now close that gap. First, the script estimates the
+clock wires on M6 while it balances, since 72% of the routed trunk lies on
+M6. Re-estimated so, release-1's clock-tree database gave offsets within
+14.6 ps of the routed ones, and the far tiles' within 3.8 ps, against
+18.2 ps on M5. Second, the ECO stage balances the tiles again on the
+extracted wires (``flow/bp_cluster/clock_balance.tcl``). Every buffer that
+the project put in the clock (trunk, pads, pin buffers, the register tree's
+feed and its delay buffers) keeps its footprint and pin shapes in the kit's
+LVT, RVT and SLVT flavours, so a swap between them moves a tile, or the whole
+spine, by a few ps without a new wire. The script measures what each swap
+does to the sixteen offsets (eight tiles at SS and FF), picks swaps greedily
+on those sums while the worst offset falls, makes them and measures again.
+The pin buffers take only LVT or SLVT, so that the pins keep their slew
+budget. On release-1's routed database it took the worst offset from 29.9
+to 5.5 ps with 16 swaps in 39 s (run clock-balance-1), while setup in
+func moved from -29.4 to -28.6 ps and hold stayed at +3.1 ps.
 
 **Latency.** The stage report ``4_cts_clock_latency.rpt`` splits the clock
 latency along the path to the latest cluster register and to each tile's
@@ -984,6 +998,21 @@ At global route the script takes the long wiring on M2 and M3 from 22.8% to
 figure was over the limit there, because the misses of cluster-route-1
 appeared only after detailed routing and extraction, so the rules above are
 proven only by the next routed run.
+
+Two further rules follow from release-1, where 11 pins at SS and 17 at FF
+still ended 0.1 to 7.6 ps over the 320 ps limit once extracted, on
+fan-outs of the pixel buffers' read pointer that the global-route estimate
+had under it, and where ``pix_ready`` drove 142 um of low-metal wire to its
+first buffer itself (77 ps at SS, setup -29.5 ps into ``pix_data``):
+
+* Every ``repair_design`` of the cluster keeps 10% of the slew limit
+  (``SLEW_MARGIN``), so it aims at 288 ps.
+* A port whose net reaches further than 100 um gets a ``BUFx12f`` 3 um inside
+  its pin after the clock tree (``flow/bp_cluster/port_buffers.tcl``). The
+  long part of the wire is then the buffer's, without a port, and the rules
+  above move it to M5 to M7. Clock ports keep their trees. The flow then
+  repairs timing once more on the new global route, since the stock repair
+  of that stage runs before the long nets move.
 
 Parasitic estimates
 -------------------

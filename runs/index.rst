@@ -317,6 +317,17 @@ logic, without SRAMs or tiles.
      - cluster 1 (router, at the notch edge)
      - tile 5,242, cluster 4,968
      - :doc:`release-1`
+   * - clock-balance-1
+     - ``bp_cluster``
+     - 50d7d5e, on release-1's routed database
+     - routed clock balance by Vt swaps, not written back
+     - -28.6 (func)
+     -
+     - +3.1
+     -
+     -
+     -
+     - :doc:`clock-balance-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
