@@ -19,13 +19,13 @@ SCAN_SHIFT = $(PYTHON) $(CHECKS_ROOT)/tests/scan_shift/run.py
 SCAN_TILE_NETLIST = $(CHECKS_WORK)/scan_tile/$(notdir $(SCAN_TILE_WORK))_$(basename $(notdir $(SCAN_TILE_ODB))).v
 
 .PHONY: lane-latency reset-copies reset-copies-fault scan-shift scan-shift-cluster chain-length vt-share notch clock-offset ir-split \
-  checks-faults
+  tile-scan-inputs checks-faults
 
 # Run by make signoff, each on its own so that one failure leaves the others running: first those
 # on the built layouts (some from the flow makefiles), then those on sign-off's reports.
 LAYOUT_CHECKS = bp_tile-check bp_cluster-checks notch vt-share chain-length clock-offset bp_tile-clock-slew \
   bp_cluster-clock-slew lane-latency reset-copies \
-  scan-shift scan-shift-cluster xcheck
+  scan-shift scan-shift-cluster tile-scan-inputs xcheck
 SIGNOFF_CHECKS = ir-split bp_tile-correlate bp_cluster-correlate bp_cluster-flat
 
 lane-latency:
@@ -65,6 +65,11 @@ notch:
 
 clock-offset:
 	$(PYTHON) $(CHECKS_ROOT)/tests/check_clock_offset.py $(SCAN_CLUSTER_WORK)/reports/6_final_tile_clock_offset.rpt
+
+# The cluster's func-mode false path to the tiles' scan inputs rests on this proof.
+FINAL_TILE_NETLIST ?= $(SCAN_TILE_WORK)/results/6_final.v
+tile-scan-inputs:
+	$(PYTHON) $(CHECKS_ROOT)/tests/check_tile_scan_inputs.py $(FINAL_TILE_NETLIST) --top bp_tile
 
 # on the whole sign-off runs of both levels
 SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff
@@ -111,6 +116,10 @@ layout-faults:
 	  --results $(FAULTS)/layout/tile,layout/utilization,^FAIL  floorplan utilization)
 	$(PLANT) $(FINAL_TILE_ODB) $(FAULTS)/layout/slvt.odb --fault all-slvt
 	$(call must_fail,$(PYTHON) $(CHECKS_ROOT)/tests/check_vt_share.py bp_tile=$(FAULTS)/layout/slvt.odb,layout/slvt,^FAIL  bp_tile)
+	sed '0,/[.]D(/s/[.]D([^)]*)/.D(scan_in[1])/' $(FINAL_TILE_NETLIST) > $(FAULTS)/layout/scan_load.v
+	$(call must_fail,$(PYTHON) $(CHECKS_ROOT)/tests/check_tile_scan_inputs.py $(FAULTS)/layout/scan_load.v,layout/scan_load,^FAIL  scan_in.1.  reaches D of)
+	sed -E 's/[.]([A-Z]+)[(]scan_en[)]/.\1(rst_n)/' $(FINAL_TILE_NETLIST) > $(FAULTS)/layout/scan_enable.v
+	$(call must_fail,$(PYTHON) $(CHECKS_ROOT)/tests/check_tile_scan_inputs.py $(FAULTS)/layout/scan_enable.v,layout/scan_enable,comes from input rst_n. not scan_en)
 	sed 's/^chain 1 clk 1532$$/chain 1 clk 1533/' $(SCAN_TILE_REPORT) > $(FAULTS)/layout/chains.txt
 	$(call must_fail,$(PYTHON) $(CHECKS_ROOT)/tests/check_chain_length.py bp_tile=$(FAULTS)/layout/chains.txt,layout/chains,^FAIL  bp_tile    chain  1)
 	$(PLANT) $(FINAL_CLUSTER_ODB) $(FAULTS)/layout/notch_cell.odb --fault notch-cell
