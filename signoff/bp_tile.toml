@@ -73,3 +73,19 @@ build = "python3 tests/plant_fault.py build/bp_tile/results/6_final.odb build/bp
 command = "make -f tests/checks.mk scan-shift SCAN_TILE_ODB=build/bp_tile/results/6_final.odb"
 says = "FAIL  chain"
 needs = ["build/bp_tile/results/6_final.odb"]
+
+# The scan input proof reads the tile's final netlist: one scan_in bit also wired to the first D
+# pin in it, or every scan_en connection moved to rst_n.
+[[fault]]
+name = "scan_input_load"
+build = "sed -i '0,/[.]D(/s/[.]D([^)]*)/.D(scan_in[1])/' build/bp_tile/results/6_final.v"
+command = "python3 tests/check_tile_scan_inputs.py build/bp_tile/results/6_final.v"
+says = "FAIL  scan_in[1]  reaches D of"
+needs = ["build/bp_tile/results/6_final.v"]
+
+[[fault]]
+name = "scan_enable_source"
+build = "sed -E -i 's/[.]([A-Z]+)[(]scan_en[)]/.\\1(rst_n)/' build/bp_tile/results/6_final.v"
+command = "python3 tests/check_tile_scan_inputs.py build/bp_tile/results/6_final.v"
+says = "comes from input rst_n, not scan_en"
+needs = ["build/bp_tile/results/6_final.v"]
