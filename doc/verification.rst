@@ -470,6 +470,16 @@ an unparsed line, a missing corner or session) fails as well.
      - no chain longer than 1,532 flops, in the chain reports that the scan
        shift confirms
      - ``chain-length``
+   * - tile scan inputs, the proof for the cluster's ``func``-mode false
+       path to them
+     - ``tests/check_tile_scan_inputs.py``
+     - in the tile's final netlist, every bit of ``scan_in`` reaches through
+       buffers and inverters only the ``SI`` pins of scan flops (no ``D``,
+       ``SE`` or clock pin, gate or port), and each of those flops has its
+       ``SE`` driven from ``scan_en`` through buffers and an even number of
+       inverters, so with ``scan_en`` at 0 no value on ``scan_in`` is ever
+       captured
+     - ``tile-scan-inputs``
 
 ``make signoff`` also runs the four-state reset simulation (``make xcheck``).
 
@@ -495,6 +505,15 @@ within 0.15 ps, so an edited or cut-off report cannot pass. Each tile's whole
 register range against the mean of all cluster registers is printed as well,
 for information only, since the tile's own tree spans about 60 ps of it.
 
+The scan input proof reads the flat Verilog that the flow writes, so it needs
+no tool. It accepts the library's buffers (``BUFx*``, ``HB*xp67``) and
+inverters (``INVx*``, ``CKINVDCx*``) on both paths, and ``SDFH*`` and
+``SDFL*`` as scan flops, which capture ``SI`` only while ``SE`` is high. Any
+other cell on a net of ``scan_in`` fails the bit, and so does a cell outside
+the library on a net of the ``scan_en`` path, because its pin directions are
+not known. A statement that the parser does not read (a parameter, a
+positional connection, a replication) stops the check with a failure.
+
 Fault proofs
 ~~~~~~~~~~~~
 
@@ -503,7 +522,8 @@ Each check above is seen to fail on a bad input by a ``[[fault]]`` entry in
 ``faults`` check runs the check on a copy of the project, where it must pass,
 and again after the entry's build has put the bad input in place, where it
 must fail and print the named line. Layout faults are planted by
-``tests/plant_fault.py``. The clock offset, IR split and flat timing checks
+``tests/plant_fault.py``, and those of the scan input proof by ``sed`` on the
+tile's final netlist. The clock offset, IR split and flat timing checks
 miss on today's layout (see ``signoff/pending``), so their entries change one
 figure of a passing case in ``tests/cases/`` instead. ``make -f tests/checks.mk checks-faults`` runs every
 proof outside sign-off.
@@ -530,6 +550,11 @@ proof outside sign-off.
    * - ``scan_shift`` (tile)
      - the scan input of one flop of the routed tile disconnected
      - ``FAIL  chain``
+   * - ``scan_input_load``, ``scan_enable_source`` (tile)
+     - the tile's final netlist with ``scan_in[1]`` on the first ``D`` pin in
+       it, or with every ``scan_en`` connection moved to ``rst_n``
+     - ``FAIL  scan_in[1]  reaches D of``,
+       ``comes from input rst_n, not scan_en``
    * - ``notch_cell``, ``notch_strap`` (cluster)
      - a buffer of the routed cluster moved into the notch, or a VDD strap on
        M8 across it
