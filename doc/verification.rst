@@ -513,6 +513,10 @@ other cell on a net of ``scan_in`` fails the bit, and so does a cell outside
 the library on a net of the ``scan_en`` path, because its pin directions are
 not known. A statement that the parser does not read (a parameter, a
 positional connection, a replication) stops the check with a failure.
+The proof covers the tile only. That each tile's ``scan_en`` pin follows the
+cluster's ``scan_en`` port through buffers was read once on release-1's
+cluster netlist with the same parser (4 to 40 buffers a tile), and is not
+part of the committed check.
 
 Fault proofs
 ~~~~~~~~~~~~
