@@ -51,7 +51,9 @@ bp_cluster-final: bp_cluster-route
 	$(CLUSTER_ORFS) finish $(CLUSTER_LATE)
 
 # timing ECO on the routed cluster, the last stage: a repaired database gets its final report and
-# GDS in CLUSTER_WORK/eco and then replaces the flow's final results; one that meets setup stays
+# GDS in CLUSTER_WORK/eco and then replaces the flow's final results; one that meets setup, with
+# no clock swap to make, stays as it is. The stock flow's 6_final.sdc is a copy of the route's
+# constraints, which the repaired database keeps.
 CLUSTER_ECO = $(CLUSTER_WORK)/eco
 CLUSTER_ECO_DIRS = RESULTS_DIR=$(CLUSTER_ECO)/results LOG_DIR=$(CLUSTER_ECO)/logs \
   REPORTS_DIR=$(CLUSTER_ECO)/reports OBJECTS_DIR=$(CLUSTER_ECO)/objects
@@ -63,6 +65,7 @@ bp_cluster-eco: bp_cluster-final
 	  $(CLUSTER_LATE)
 	if [ ! -f $(CLUSTER_ECO)/results/unchanged ]; then \
 	  cp $(CLUSTER_WORK)/results/1_2_yosys.v $(CLUSTER_ECO)/results/ && \
+	  cp $(CLUSTER_WORK)/results/6_final.sdc $(CLUSTER_ECO)/results/ && \
 	  $(CLUSTER_ORFS) $(CLUSTER_ECO_DIRS) do-6_report do-gds $(CLUSTER_LATE) && \
 	  python3 $(CLUSTER_ROOT)/flow/common/eco_promote.py $(CLUSTER_ECO) $(CLUSTER_WORK); \
 	fi

@@ -91,6 +91,7 @@ bp_tile-eco: bp_tile-final
 	  $(TILE_LATE)
 	if [ ! -f $(TILE_ECO)/results/unchanged ]; then \
 	  cp $(TILE_WORK)/results/1_2_yosys.v $(TILE_ECO)/results/ && \
+	  cp $(TILE_WORK)/results/6_final.sdc $(TILE_ECO)/results/ && \
 	  $(TILE_ORFS) $(TILE_ECO_DIRS) do-6_report do-gds $(TILE_LATE) && \
 	  $(PYTHON) $(TILE_ROOT)/flow/common/eco_promote.py $(TILE_ECO) $(TILE_WORK); \
 	fi
