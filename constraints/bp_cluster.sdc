@@ -31,6 +31,13 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # Both trees are built to this at SS, and tests/check_clock_slew.tcl holds every pin of them there.
 set_max_transition -clock_path 80 [get_clocks {clk reg_clk}]
 
+# The flow's own mode caps fan-out at 32, so that repair splits wide nets. In cluster-route-6 the
+# pixel buffers' entry selects reached 82 loads on one BUFx24, whose routed slew at the far loads
+# was 323 ps at SS and 352 ps at FF, where the kit's input pins load up to 1.8 times as much.
+if {$mode eq "flow" && ![info exists ::env(TIMING_MODEL)]} {
+  set_max_fanout 32 [current_design]
+}
+
 # Mode
 
 # Scan enable is static: low in functional mode, high while shifting.

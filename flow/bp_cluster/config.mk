@@ -97,10 +97,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/post_route.tcl
 export LONG_NET_UM = 100
 export REPEATER_UM = 150
 export LONG_NET_SLEW_MARGIN = 20
-# Every repair_design keeps 10% of the slew limit: in release-1, 11 pins at SS and 17 at FF
-# ended 0.1 to 7.6 ps over the 320 ps limit once extracted, on fan-outs that the global-route
-# estimate had under it.
-export SLEW_MARGIN = 10
+# Every repair_design keeps 20% of the slew limit. With 10% (cluster-route-6), pins on an 82-load
+# net still ended 3 ps over the 320 ps limit at SS and 32 ps at FF once extracted, where the
+# global-route estimate had them under it.
+export SLEW_MARGIN = 20
 
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/pre_final.tcl
