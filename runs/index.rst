@@ -328,6 +328,17 @@ logic, without SRAMs or tiles.
      -
      -
      - :doc:`clock-balance-1`
+   * - cluster-route-6
+     - ``bp_cluster``
+     - 50d7d5e, tile of release-1
+     - GDS, ECO clock balance; sign-off's slack, routing, clocks pass, electrical fails
+     - +19.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     -
+     - :doc:`cluster-route-6`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
