@@ -1005,8 +1005,12 @@ fan-outs of the pixel buffers' read pointer that the global-route estimate
 had under it, and where ``pix_ready`` drove 142 um of low-metal wire to its
 first buffer itself (77 ps at SS, setup -29.5 ps into ``pix_data``):
 
-* Every ``repair_design`` of the cluster keeps 10% of the slew limit
-  (``SLEW_MARGIN``), so it aims at 288 ps.
+* Every ``repair_design`` of the cluster keeps 20% of the slew limit
+  (``SLEW_MARGIN``), so it aims at 256 ps, and the flow's own mode caps
+  fan-out at 32. With 10% and no cap, cluster-route-6 still left one net of
+  82 loads (the pixel buffers' entry selects, on a ``BUFx24``) at 323 ps at
+  SS and 352 ps at FF. The kit's FF inputs load up to 1.8 times as much as
+  at SS, so a wide net's far loads see more slew at FF.
 * A port whose net reaches further than 100 um gets a ``BUFx12f`` 3 um inside
   its pin after the clock tree (``flow/bp_cluster/port_buffers.tcl``). The
   long part of the wire is then the buffer's, without a port, and the rules
