@@ -82,6 +82,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $resized] cells resized, $swapped swapped in Vt"
 
+# Vt swaps alone keep every wire, so the database goes out with its fillers back and no route.
+if {[llength $resized] == 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+  exit
+}
+
 # legalize the resized cells only
 # Every other cell is locked first. Repair must not run with them locked, because a sized-up cell
 # then stays where it was, over its neighbours' pins, and the router stops on one of those pins
