@@ -1,10 +1,18 @@
 # Views of a level for the level above: LEF, and Liberty at ss, ff and tt, each corner in an
 # OpenROAD session of its own, from ABSTRACT_SOURCE in RESULTS_DIR into ABSTRACT_DIR
 .PHONY: do-views
+# The views are written aside and replace the old ones only where their content changed, because
+# the level above follows the stock flow's date rules and would otherwise be rebuilt from synthesis.
 do-views:
+	rm -rf $(ABSTRACT_DIR)/new
 	set -o pipefail; for corner in ss ff tt; do \
-	  ABSTRACT_CORNER=$$corner $(OPENROAD_CMD) $(COMMON_FLOW)/abstract.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR)/new $(OPENROAD_CMD) $(COMMON_FLOW)/abstract.tcl 2>&1 \
+	    | tee $(LOG_DIR)/views_$$corner.log || exit 1; \
 	done
+	for file in $(ABSTRACT_DIR)/new/*; do \
+	  cmp -s $$file $(ABSTRACT_DIR)/$$(basename $$file) || cp $$file $(ABSTRACT_DIR)/ || exit 1; \
+	done
+	rm -rf $(ABSTRACT_DIR)/new
 
 # Hand-off set of the routed level into HANDOFF_DIR: Liberty at each corner and the LEF from
 # abstract.tcl, then the netlists and the SDC of each mode, logs into HANDOFF_LOGS
