@@ -21,6 +21,8 @@ TILE = "bp_tile"
 RATIO = 1.5
 NOTCH = (0.60, 0.55)
 SPINE_UM = 30.0
+# 141 sinogram pins at 0.288 um from 1 um above the notch's foot reach 41.6 um up the edge.
+SINO_ROW_UM = 45.0
 M5_TRACK = (0.012, 0.048)
 
 
@@ -117,7 +119,7 @@ def check_pins(checks, block, notch, boxes, top_layer):
     spine = (boxes["u_tile_0"][3], boxes["u_tile_5"][1])
     sides = [
         ("sinogram pins", r"^sino_", lambda box: abs(box[2] - notch[0]) < 1e-3 and notch[1] <= box[1]
-         and box[3] <= notch[1] + SPINE_UM, "on the notch's vertical edge, within 30 um of its foot"),
+         and box[3] <= notch[1] + SINO_ROW_UM, f"on the notch's vertical edge, within {SINO_ROW_UM:.0f} um of its foot"),
         ("pixel pins", r"^pix_", lambda box: box[1] == die[1] and channel[0] <= box[0] and box[2] <= channel[1],
          f"on the bottom edge below the channel at x {channel[0]:.3f} to {channel[1]:.3f}"),
         ("left-edge pins", r"^(reg_|clk$|rst_n$|scan_)", lambda box: box[0] == die[0] and spine[0] <= box[1]

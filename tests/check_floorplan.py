@@ -80,7 +80,8 @@ def driver(net):
 def through_buffers(net):
     """The net behind any chain of buffers that drives this one, and the inversions on the way."""
     inversions = 0
-    for _ in range(64):
+    # Repair builds wide nets such as scan_en as chains of buffers, 67 deep in the cluster.
+    for _ in range(1024):
         pin = driver(net) if net else None
         if pin is None:
             return net, inversions
