@@ -54,17 +54,19 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 # Sizing and Vt swaps only: buffering would need global routes, which the routed database lacks.
+# Pin swaps are left out as well, since a net's wire does not follow its pin. The incremental
+# global route starts after the repair: started before it, it took the wires of every net on a
+# swapped cell (seven opens in closure-1).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_last_gasp -verbose
+  -skip_buffer_removal -skip_last_gasp -skip_pin_swap -verbose
 source $::env(COMMON_FLOW)/vt_cap.tcl
 
 # changed cells
 # A cell that changed width must be legalized, and its own nets routed again. Vt swaps keep the
 # footprint and pin shapes, so their wires stay.
 set resized {}
-set swapped 0
+set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set new [$inst getMaster]
@@ -77,13 +79,22 @@ foreach inst [$block getInsts] {
   if {[$new getWidth] != [$old getWidth]} {
     lappend resized $inst
   } else {
-    incr swapped
+    lappend swapped $inst
   }
 }
-puts "eco: [llength $resized] cells resized, $swapped swapped in Vt"
+set unrouted 0
+foreach inst [concat $resized $swapped] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+}
+puts "eco: [llength $resized] cells resized, [llength $swapped] swapped in Vt, $unrouted of their pins on nets without a wire"
 
-# Vt swaps alone keep every wire, so the database goes out with its fillers back and no route.
-if {[llength $resized] == 0} {
+# Vt swaps that left every wire in place need no route: the fillers go back and the database out.
+if {[llength $resized] == 0 && $unrouted == 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -91,6 +102,8 @@ if {[llength $resized] == 0} {
   write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
   exit
 }
+
+global_route -start_incremental
 
 # legalize the resized cells only
 # Every other cell is locked first. Repair must not run with them locked, because a sized-up cell
