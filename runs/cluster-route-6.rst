@@ -76,5 +76,21 @@ see more slew at FF than at SS. Global route had no pin over the limit.
 The next run caps fan-out at 32 in the flow's own mode and keeps 20% of the
 slew limit in repair (483d98e).
 
+Two of the project's own checks were run on this database. ``make
+-f tests/checks.mk clock-offset`` passed, every tile within -5.1 to +5.4 ps.
+``make bp_cluster-flat``, with release-1's tile sign-off outputs, failed on
+one item::
+
+    PASS  func  slow hold  from_tile        +5.0 ps  u_tile_4/u_out/px_data[2]$_DFFE_PP_/QN -> u_output.rx_data[258]$_DFF_P_/D
+    PASS  func  slow setup cluster         +19.5 ps  u_output.count[12]$_SDFF_PN0_/QN -> u_output.pix_data[10]$_DFFE_PP_/D
+    FAIL  func  fast hold  from_tile        -3.7 ps  u_tile_4/u_out/px_data[2]$_DFFE_PP_/QN -> u_output.rx_data[258]$_DFF_P_/D
+    PASS  func  fast hold  into_tile       +30.8 ps  u_angle.ang_index[38]$_DFF_P_/QN -> u_tile_6/u_angles/write_index[2]$_DFF_P_/D
+
+(release-1: -14.5 ps at SS and -11.7 ps at FF). The top's own timing gives
+the same path +3.2 ps at FF. Flat timing has the tile's output 6.9 ps
+sooner: the tile's FF view is written at a 25 ps clock transition while the
+cluster delivers 8.7 ps, and the view's clock-to-output stands a few ps
+above the timer's (see the pending row ``handoff``). The capturing spine
+register sits on a leaf 49 ps later than the launching tile register.
 Sign-off's other checks (DRC, LVS, IR, power, the RTL comparison and the
-rest) and the project's own checks were not run on this database.
+rest) were not run on this database.
