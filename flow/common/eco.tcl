@@ -52,12 +52,11 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Sizing and Vt swaps only: buffering would need global routes, which the routed database lacks.
 # Pin swaps are left out as well, since a net's wire does not follow its pin. The incremental
 # global route starts after the repair: started before it, it took the wires of every net on a
-# swapped cell (seven opens in closure-1).
+# swapped cell (seven opens in closure-1), and once the router is set up, a swap with no
+# incremental route open crashes it, so the router is set up after the repair too.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -skip_pin_swap -verbose
 source $::env(COMMON_FLOW)/vt_cap.tcl
@@ -103,6 +102,8 @@ if {[llength $resized] == 0 && $unrouted == 0} {
   exit
 }
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # legalize the resized cells only
