@@ -28,14 +28,56 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before, worst setup slack %.1f ps, worst hold slack %.1f ps (mode %s)" $setup_before \
   $hold_before $::env(MODE)]
 
-# A level that meets setup keeps its wires: it is written again only if the clock changed.
+# setup by Vt swaps on the worst paths
+# A faster flavour keeps the cell's footprint and pins, so no wire changes. The swaps are made on
+# the database directly: the resizer's own swaps dropped the wires of the nets they touched
+# (seven opens in closure-1), and crashed the router once it was set up. Cells on clock nets and
+# dont_touch cells are left alone.
+set db [ord::get_db]
+set vt_swaps {}
+for {set round 0} {$round < 40 && $setup_before < $::env(ECO_SETUP_MARGIN)} {incr round} {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set made 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm [get_name [$pin port]]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem flavour]} continue
+    set faster [$db findMaster ${stem}SL]
+    if {$faster eq "NULL"} continue
+    lappend vt_swaps [list $inst [$inst getMaster]]
+    $inst swapMaster $faster
+    incr made
+  }
+  if {$made == 0} break
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %d cells swapped to SLVT on the worst paths, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [llength $vt_swaps] $setup_before $hold_after]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  # A swap that breaks hold is no repair: all are undone, and the repair below takes over.
+  foreach swap $vt_swaps {
+    lassign $swap inst master
+    $inst swapMaster $master
+  }
+  set vt_swaps {}
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "eco: the swaps broke hold and were undone"
+}
+incr ::clock_swaps [llength $vt_swaps]
+
+# A level that meets setup keeps its wires: it is written again only if a cell changed.
 if {$setup_before >= 0} {
   if {$::clock_swaps == 0} {
     puts "eco: setup is met, nothing to repair"
     close [open $::env(ECO_RESULTS)/unchanged w]
     exit
   }
-  puts "eco: setup is met; $::clock_swaps clock cells swapped in Vt, every wire kept"
+  puts "eco: setup is met; $::clock_swaps cells swapped in Vt, every wire kept"
   write_db $::env(ECO_RESULTS)/6_1_fill.odb
   write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
   exit
@@ -52,18 +94,19 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 # Sizing and Vt swaps only: buffering would need global routes, which the routed database lacks.
-# Pin swaps are left out as well, since a net's wire does not follow its pin. The incremental
-# global route starts after the repair: started before it, it took the wires of every net on a
-# swapped cell (seven opens in closure-1), and once the router is set up, a swap with no
-# incremental route open crashes it, so the router is set up after the repair too.
+# Pin swaps are left out as well, since a net's wire does not follow its pin. Every net of a
+# changed cell is routed again below.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -skip_pin_swap -verbose
 source $::env(COMMON_FLOW)/vt_cap.tcl
 
 # changed cells
-# A cell that changed width must be legalized, and its own nets routed again. Vt swaps keep the
-# footprint and pin shapes, so their wires stay.
+# A cell that changed width must be legalized, and its own nets routed again. The router routes
+# again what the resizer's Vt swaps marked.
 set resized {}
 set swapped {}
 foreach inst [$block getInsts] {
@@ -81,30 +124,7 @@ foreach inst [$block getInsts] {
     lappend swapped $inst
   }
 }
-set unrouted 0
-foreach inst [concat $resized $swapped] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-}
-puts "eco: [llength $resized] cells resized, [llength $swapped] swapped in Vt, $unrouted of their pins on nets without a wire"
-
-# Vt swaps that left every wire in place need no route: the fillers go back and the database out.
-if {[llength $resized] == 0 && $unrouted == 0} {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  write_db $::env(ECO_RESULTS)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
-  exit
-}
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
+puts "eco: [llength $resized] cells resized, [llength $swapped] swapped in Vt"
 
 # legalize the resized cells only
 # Every other cell is locked first. Repair must not run with them locked, because a sized-up cell
