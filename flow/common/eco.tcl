@@ -53,6 +53,7 @@ for {set round 0} {$round < 40 && $setup_before < $::env(ECO_SETUP_MARGIN)} {inc
     incr made
   }
   if {$made == 0} break
+  sta::find_timing_cmd 0
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
