@@ -73,7 +73,13 @@ First review
      - The top's tree is built against each tile's clock-pin latency from its
        routed views, aiming at 10 ps between spine flops and tile port
        registers at FF. The tile keeps 5 ps of hold margin.
-     - Open. Run cluster-route-1: the stock tree balanced against the tiles'
+     - Closed by run closure-1: routed and extracted, every tile's port
+       registers lie within -7.9 to +0.9 ps of their spine registers at SS
+       and -5.9 to +7.2 ps at FF (``make clock-offset``), after the ECO
+       stage balanced the trunk again by Vt swaps on the extracted wires
+       (``flow/bp_cluster/clock_balance.tcl``; cluster-route-6 also passed,
+       -5.1 to +5.4 ps). Flat hold from tile port registers into the spine
+       is listed with its own figure in ``signoff/pending``. History: run cluster-route-1: the stock tree balanced against the tiles'
        views leaves the tiles' port registers 10 ps early to 72 ps late
        against the spine registers that face them at FF, and 43 ps early to
        53 ps late at SS (its routed database read again for

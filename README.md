@@ -146,6 +146,7 @@ checks of our own"):
     make clock-offset           tile port registers against their spine registers, SS and FF
     make lane-latency           lane latency in RTL simulation
     make scan-shift             shift through every chain of the tile (scan-shift-cluster: the cluster)
+    make -f tests/checks.mk tile-scan-inputs   the tile's scan inputs reach only SI pins, SE on scan_en
     make xcheck                 four-state reset simulation
     make ir-split               IR drop of both levels against their shares, from sign-off's reports
     make bp_tile-correlate      estimated against extracted parasitics, stage slack against sign-off
