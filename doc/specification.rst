@@ -642,7 +642,9 @@ on those sums while the worst offset falls, makes them and measures again.
 The pin buffers take only LVT or SLVT, so that the pins keep their slew
 budget. On release-1's routed database it took the worst offset from 29.9
 to 5.5 ps with 16 swaps in 39 s (run clock-balance-1), while setup in
-func moved from -29.4 to -28.6 ps and hold stayed at +3.1 ps.
+func moved from -29.4 to -28.6 ps and hold stayed at +3.1 ps. In the flow it
+took closure-1's routed cluster from 17.3 to 8.6 ps with 10 swaps, and the
+extracted offsets after the ECO lie within -7.9 to +7.2 ps.
 
 **Latency.** The stage report ``4_cts_clock_latency.rpt`` splits the clock
 latency along the path to the latest cluster register and to each tile's

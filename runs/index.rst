@@ -339,6 +339,17 @@ logic, without SRAMs or tiles.
      - 0
      -
      - :doc:`cluster-route-6`
+   * - closure-1
+     - both
+     - 50d7d5e to 8748c3f, from an empty build (see its record)
+     - GDS; SIGNOFF PASS at both levels
+     - tile +258.5, cluster +15.0
+     - 0
+     - tile +4.0, cluster +3.8
+     - 0
+     - 0
+     - tile 5,242, cluster 5,022
+     - :doc:`closure-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
