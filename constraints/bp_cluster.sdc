@@ -60,15 +60,17 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-# The flow's own mode repairs hold from the tiles with a further 5% on their views' early
-# arcs. Flat timing of release-1 found hold from tile port registers into the spine 14.8 ps
-# worse at FF than the views gave (-11.7 against +3.1 ps), and the views' clock-to-output
-# arcs lie 2.5 to 3.2% above the routed tile's own timing; 10% of an arc of about 200 ps at
-# FF covers both. Sign-off's modes and the level's own views keep the 5%.
+# The flow's own mode repairs hold from the tiles with the early derate TILE_HOLD_DERATE on
+# their views' arcs (flow/bp_cluster/config.mk gives the value and its derivation): a view has
+# one clock-to-output table, the late one, which the hold checks here read as well.
+# Sign-off's modes and the level's own views keep the 5%.
 if {$mode eq "flow" && ![info exists ::env(TIMING_MODEL)]} {
+  if {![info exists ::env(TILE_HOLD_DERATE)]} {
+    error "bp_cluster.sdc: the flow's mode needs TILE_HOLD_DERATE"
+  }
   foreach tile [get_cells -filter "ref_name == bp_tile" *] {
     if {![get_property $tile is_hierarchical]} {
-      set_timing_derate -early -cell_delay 0.90 $tile
+      set_timing_derate -early -cell_delay $::env(TILE_HOLD_DERATE) $tile
     }
   }
 }

@@ -48,11 +48,13 @@ set_load 4 $outputs
 # clock pin transition budget
 # The cluster drives clk from one buffer beside the pin, within 40 ps at SS and 25 ps at FF. The
 # timing models are written at that budget and without drivers, since write_timing_model folds a
-# driver into every arc. Sign-off wants a driver on every input, and a BUFx4 gives clk 42 ps at SS
-# and 22 ps at FF into the tile's 11 fF, about the budget.
+# driver into every arc. The model writer reads only the max transition, so TIMING_MODEL names the
+# view's corner and each view gets its own budget (TT that of SS); with -max 40 and -min 25 the FF
+# view was written at 40 ps, and its clock to output came 1.7 ps later than at 25 ps (closure-1's
+# tile, px_valid). Sign-off wants a driver on every input, and a BUFx4 gives clk 42 ps at SS and
+# 22 ps at FF into the tile's 11 fF, about the budget.
 if {[info exists ::env(TIMING_MODEL)]} {
-  set_input_transition -max 40 [get_ports clk]
-  set_input_transition -min 25 [get_ports clk]
+  set_input_transition [dict get {ss 40 tt 40 ff 25} $::env(TIMING_MODEL)] [get_ports clk]
 } else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 }

@@ -87,6 +87,15 @@ export POST_CTS_TCL = $(CLUSTER_FLOW)/post_cts.tcl
 export CLUSTER_TILE_CLOCK_REPEAT = 120
 export TECH_SETUP_MARGIN_CTS TECH_SETUP_MARGIN_GRT
 export HOLD_SLACK_MARGIN = 8
+# Early derate on the tiles' views in the flow's own mode and in the ECO's hold repair. A view holds
+# one clock-to-output table, the tile's late timing without derates, which hold checks here read
+# too. On closure-1's tile at FF, px_valid into 1.44 fF reads 186.8 ps there, and 180.0 ps in the
+# tile's early timing, 171.0 ps with its 5% early derate; and the view puts the tile's clk pin
+# 3.0 ps later than flat timing does (u_tile_7). Hold from a tile is read right with at most
+# (171.0 - 3.0) / 186.8 = 0.90, and 0.87 leaves about 5.5 ps, the margin that hold inside a block
+# needs when it is timed flat. With 0.90 on views that stood 3% high, flat timing of closure-1
+# read -0.1 ps on u_tile_7/px_valid where this mode read +6.2 ps.
+export TILE_HOLD_DERATE = 0.87
 
 # routing
 # Signals up to M7; M8 and M9 carry the supply mesh. Clock nets use M5 to M7.
@@ -133,6 +142,10 @@ export ECO_SETUP_MARGIN = 10
 export ECO_MODE = func
 # Before any repair, the tile clock is balanced again on the extracted wires by Vt swaps.
 export ECO_CLOCK_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
+# Hold is then repaired with the flow's own allowance on the tiles' views (TILE_HOLD_DERATE). In
+# closure-1 the flow's last hold repair came before the detailed route and the balance, and flat
+# timing read hold from u_tile_7 into the spine at -0.1 ps at FF.
+export ECO_HOLD_TCL = $(CLUSTER_FLOW)/eco_hold.tcl
 include $(COMMON_FLOW)/eco.mk
 
 # slew and capacitance of SLEW_STAGE at ss, tt and ff, one corner a session
@@ -194,7 +207,7 @@ SYNTH_SETTINGS = VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_ARGS ADDER_MAP_FILE ABC_
 FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_FLOW)/,outline.tcl floorplan.tcl pins.tcl pdn.tcl) \
   $(TILE_VIEWS)/bp_tile.lef $(TILE_VIEWS)/bp_tile_ff.lib $(TECH_DIR)/tech.tcl $(TECH_DIR)/layer_rc.tcl
 FLOORPLAN_SETTINGS = CLUSTER_CORE_MARGIN TILE_MARGIN_UM CHANNEL_UM SPINE_UM MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS MODE SETUP_SLACK_MARGIN
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS MODE SETUP_SLACK_MARGIN TILE_HOLD_DERATE
 PLACE_INPUTS = $(addprefix $(CLUSTER_FLOW)/,scan_stitch.tcl place_report.tcl)
 PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SLEW_MARGIN
 CTS_INPUTS = $(addprefix $(CLUSTER_FLOW)/,pre_cts.tcl post_cts.tcl tile_clock.tcl stage_report.tcl clock_arrivals.tcl \

@@ -18,7 +18,8 @@ if {$built} {
   set ::clock_tree_built 1
 }
 set ::env(MODE) flow
-set ::env(TIMING_MODEL) 1
+# TIMING_MODEL names the corner, whose clock pin budget the SDC sets.
+set ::env(TIMING_MODEL) $corner
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 if {[regexp {^6_} $source]} {
@@ -36,10 +37,13 @@ set_clock_latency -source 0 [all_clocks]
 
 set views $::env(ABSTRACT_DIR)
 file mkdir $views
+# The model is written before anything else is timed. Written after a timing query, its
+# clock-to-output tables stood 2.5 to 3.2% above the timer's own arrivals (closure-1's tile at FF:
+# px_valid into 1.44 fF 192.3 ps against 186.8 ps); written first, they equal them.
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 # Before the tree is built the port registers' arrival is the ideal clock's, zero.
 set port_clock_file $views/$::env(DESIGN_NAME)_${corner}_port_clock.txt
 source $::env(COMMON_FLOW)/port_clock.tcl
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
   set stamp [open $views/$::env(DESIGN_NAME).source w]

@@ -71,8 +71,26 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
 }
 incr ::clock_swaps [llength $vt_swaps]
 
-# A level that meets setup keeps its wires: it is written again only if a cell changed.
-if {$setup_before >= 0} {
+# hold with the level's allowance
+# ECO_HOLD_TCL adds what the level keeps on hold beyond its sign-off timing (the cluster: the
+# flow's further early derate on the tiles' views). A miss there is repaired by the resizer's hold
+# buffers below, which need the route.
+set hold_misses 0
+if {[info exists ::env(ECO_HOLD_TCL)] && $::env(ECO_HOLD_TCL) ne ""} {
+  source $::env(ECO_HOLD_TCL)
+  sta::find_timing_cmd 0
+  set hold_allowed [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0]]
+  if {$hold_allowed >= 0} {
+    set hold_ends 0
+  }
+  set hold_misses [expr {$hold_ends > 0}]
+  puts [format "eco: with the hold allowance, worst hold slack %.1f ps, %d endpoints below 0" $hold_allowed $hold_ends]
+}
+
+# A level that meets setup and hold keeps its wires: it is written again only if a cell changed.
+if {$setup_before >= 0 && !$hold_misses} {
   if {$::clock_swaps == 0} {
     puts "eco: setup is met, nothing to repair"
     close [open $::env(ECO_RESULTS)/unchanged w]
@@ -101,8 +119,17 @@ global_route -start_incremental
 # Sizing and Vt swaps only: buffering would need global routes, which the routed database lacks.
 # Pin swaps are left out as well, since a net's wire does not follow its pin. Every net of a
 # changed cell is routed again below.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -skip_last_gasp -skip_pin_swap -verbose
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -skip_pin_swap -verbose
+}
+if {$hold_misses} {
+  # Hold buffers are new cells: they are legalized and their nets routed with the resized cells.
+  repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+  set hold_repaired [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: after hold repair, worst hold slack %.1f ps with the allowance, worst setup slack %.1f ps" \
+    $hold_repaired [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
 source $::env(COMMON_FLOW)/vt_cap.tcl
 
 # changed cells

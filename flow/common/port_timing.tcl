@@ -15,7 +15,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # that its budgets carry no reference pin and can be replaced below.
 set ::clock_tree_built 0
 set ::env(MODE) flow
-set ::env(TIMING_MODEL) 1
+set ::env(TIMING_MODEL) $corner
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
