@@ -44,6 +44,15 @@ The models are written one corner to a session, because with several corners
 loaded the fast view gets the slow clock-to-output, which hides hold at the
 level above. They are written without ``set_driving_cell``, since
 ``write_timing_model`` would fold the driver on the clock port into every arc.
+Each model is written before anything else is timed in its session: written
+after a timing query, the clock-to-output tables stood 2.5 to 3.2% above the
+timer's own arrivals (release-1 and closure-1; on closure-1's tile at FF,
+``px_valid`` into 1.44 fF read 192.3 ps against the timer's 186.8 ps), and
+written first they equal them. A model holds one clock-to-output table, the
+late one without derates, which the level above reads for hold as well; the
+cluster's flow allows for that on the tiles (``TILE_HOLD_DERATE`` in
+``flow/bp_cluster/config.mk``), and a chip that times the cluster's models for
+hold should do the same on its outputs.
 The cluster's models are written on the tile's hand-off models of the same
 corner.
 
@@ -232,9 +241,9 @@ Tile clock pin
 ~~~~~~~~~~~~~~
 
 Every tile's ``clk`` pin is driven by one buffer of the cluster's tree placed
-at the pin. The tile's constraints budget the transition at that pin as
-``set_input_transition -max`` for setup at SS and ``-min`` for hold at FF, and
-the tile's models are written at it. Next to each Liberty view,
+at the pin. The tile's constraints budget the transition at that pin, and
+each of the tile's models is written at its own corner's budget, the TT model
+at that of SS. Next to each Liberty view,
 ``bp_tile_<corner>_port_clock.txt`` gives the clock arrival at the tile's
 port registers, which the cluster's tile clock trunk is balanced against.
 

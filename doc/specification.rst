@@ -581,9 +581,13 @@ The kit's tables give these output transitions into 13 fF:
 We take the worst of these and add about half again for the pin wire and
 for a buffer that legalization places a few microns further off, which
 gives a budget of **40 ps at SS and 25 ps at FF**. ``constraints/bp_tile.sdc``
-sets it as ``set_input_transition`` on ``clk`` (``-max 40`` for setup at SS,
-``-min 25`` for hold at FF) in place of the driving cell that the data inputs
-keep, and the tile's timing views are written at it. ``BUFx4`` is not used at
+sets it as ``set_input_transition`` on ``clk`` when a timing view is written,
+in place of the driving cell that the data inputs keep, and each view is
+written at its own corner's figure (TT at that of SS). The model writer reads
+only the larger of a ``-max`` and a ``-min`` transition, so the earlier form
+(``-max 40``, ``-min 25``) wrote the FF view at 40 ps too, and its
+clock-to-output came 1.7 ps later than at 25 ps (closure-1's tile,
+``px_valid``). ``BUFx4`` is not used at
 the pin because it gives 37 to 39 ps at SS, too close to the budget.
 
 **Register tree feed.** The ``clk`` port drives only two ``BUFx12``
