@@ -350,6 +350,39 @@ logic, without SRAMs or tiles.
      - 0
      - tile 5,242, cluster 5,022
      - :doc:`closure-1`
+   * - views-1
+     - ``bp_tile``
+     - 2477c47, on closure-1's routed tile
+     - timing views against the tile's timer
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views-1`
+   * - hold-eco-1
+     - ``bp_cluster``
+     - 2477c47's ECO, on closure-1's routed cluster
+     - ECO hold step and route, 0 markers
+     - +11.3 (func, flow's extraction)
+     -
+     - -3.4 with the allowance, to 0.0
+     -
+     - 0
+     -
+     - :doc:`hold-eco-1`
+   * - correlate-2
+     - both
+     - 2477c47, on closure-1's net tables
+     - layer fit judged offline
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`correlate-2`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
