@@ -37,10 +37,13 @@ if {[info exists ::env(CLOCK_SLEW_TILE_SDC)] && $::env(CLOCK_SLEW_TILE_SDC) ne "
   if {![file readable $::env(CLOCK_SLEW_TILE_SDC)]} {
     fail "$::env(CLOCK_SLEW_TILE_SDC) is missing"
   }
-  set kind [dict get {ss max ff min} $corner]
-  set pattern "^\\s*set_input_transition\\s+-$kind\\s+(\[0-9.\]+)\\s+\\\[get_ports clk\\\]"
-  if {![regexp -line $pattern [read_text $::env(CLOCK_SLEW_TILE_SDC)] -> tile_budget]} {
-    fail "no set_input_transition -$kind on clk in $::env(CLOCK_SLEW_TILE_SDC)"
+  # The tile's constraints give the budget of each corner as a dict keyed by the view's corner.
+  set pattern {^\s*set_input_transition\s+\[dict get \{([^\}]*)\}\s+\$::env\(TIMING_MODEL\)\]\s+\[get_ports clk\]}
+  if {![regexp -line $pattern [read_text $::env(CLOCK_SLEW_TILE_SDC)] -> budgets]} {
+    fail "no set_input_transition on clk by corner in $::env(CLOCK_SLEW_TILE_SDC)"
+  }
+  if {[catch {dict get $budgets $corner} tile_budget] || ![string is double -strict $tile_budget]} {
+    fail "no clk transition budget for $corner in $::env(CLOCK_SLEW_TILE_SDC): $budgets"
   }
   set tile_budget [expr {$tile_budget * $scale}]
 }

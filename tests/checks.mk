@@ -140,6 +140,9 @@ layout-faults:
 	sed 's/1.31/1.45/' $(CASES)/ir_split/bp_cluster.json > $(FAULTS)/layout/ir_cluster.json
 	$(call must_fail,$(PYTHON) $(CHECKS_ROOT)/tests/check_ir_split.py --tile $(CASES)/ir_split/bp_tile.json \
 	  --cluster $(FAULTS)/layout/ir_cluster.json,layout/ir,^FAIL  bp_cluster drop 1.450%)
+	sed 's/{ss 40 tt 40 ff 25}/{ss 40 tt 40}/' $(CHECKS_ROOT)/constraints/bp_tile.sdc > $(FAULTS)/layout/tile_no_ff.sdc
+	$(call must_fail,$(MAKE) -f $(CHECKS_ROOT)/flow/bp_cluster.mk bp_cluster-clock-slew \
+	  CLOCK_SLEW_TILE_SDC=$(FAULTS)/layout/tile_no_ff.sdc LOG_DIR=$(FAULTS)/layout/clock_slew,layout/clock_budget,^FAIL  no clk transition budget for ff)
 	cp -r $(CASES)/flat_timing $(FAULTS)/layout/flat
 	sed -i 's/^func fast hold into_tile +20.0/func fast hold into_tile -0.4/' $(FAULTS)/layout/flat/flat_func_fast.summary
 	$(call must_fail,$(PYTHON) $(CHECKS_ROOT)/tests/check_flat_timing.py $(FAULTS)/layout/flat,layout/flat_slack,^FAIL  func  fast hold  into_tile)
