@@ -1,19 +1,19 @@
 name,figure,value
 bp_cluster,bench_batch_cycles,2048
 bp_cluster,bench_batch_cycles_after_stall,2048
-bp_cluster,cell_area_um2,5022.39
+bp_cluster,cell_area_um2,5085.05
 bp_cluster,core_area_um2,192074
 bp_cluster,die_area_um2,194011
 bp_cluster,excepted_endpoints,254
 bp_cluster,exceptions,14
-bp_cluster,hold_slack_ns,0.003777
+bp_cluster,hold_slack_ns,0.005986
 bp_cluster,max_delays_ns,2.829
 bp_cluster,period_ns,0.943
-bp_cluster,power_mw,518.507
-bp_cluster,setup_slack_ns,0.015004
+bp_cluster,power_mw,518.544
+bp_cluster,setup_slack_ns,0.014982
 bp_cluster,synth_cells,28878
 bp_cluster,timed_endpoints,31681
-bp_cluster,wire_length_um,349053
+bp_cluster,wire_length_um,349536
 bp_tile,bench_lanes,4
 bp_tile,bench_subimage_cycles,1819
 bp_tile,cell_area_um2,5241.92
