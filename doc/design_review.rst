@@ -78,8 +78,10 @@ First review
        and -5.9 to +7.2 ps at FF (``make clock-offset``), after the ECO
        stage balanced the trunk again by Vt swaps on the extracted wires
        (``flow/bp_cluster/clock_balance.tcl``; cluster-route-6 also passed,
-       -5.1 to +5.4 ps). Flat hold from tile port registers into the spine
-       is listed with its own figure in ``signoff/pending``. History: run cluster-route-1: the stock tree balanced against the tiles'
+       -5.1 to +5.4 ps). Run release-2 repeats it (-4.0 to +2.4 ps at SS,
+       -5.4 to +5.6 ps at FF), and flat hold from tile port registers into
+       the spine passes there at +12.5 ps at FF (closure-1: -0.1 ps), with
+       1,489 hold buffers at the clock-tree stage. History: run cluster-route-1: the stock tree balanced against the tiles'
        views leaves the tiles' port registers 10 ps early to 72 ps late
        against the spine registers that face them at FF, and 43 ps early to
        53 ps late at SS (its routed database read again for
@@ -213,4 +215,6 @@ Second review
        and ``ir`` reads 2.22% on VDD with that load (open, over 1.4%). In run
        cluster-pdn-1 an ``ir`` run without the tile's sign-off report loaded
        every tile at 0 W and gave no note, so the figure is read only with
-       each tile's 62.2 mW in its ``ir/VDD.tcl``.
+       each tile's 62.2 mW in its ``ir/VDD.tcl``. Since cluster-route-5 the
+       top grid carries that load within its share: in release-2 ``ir``
+       reads 0.69% with each tile at the 61.99 mW of its own run.

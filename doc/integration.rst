@@ -116,10 +116,13 @@ capacitance, so the model leaves out that net's own delay from its last
 driver to the pin, and the model's clock-to-output is early by up to that
 delay. We therefore allow 3 ps plus the net's delay on outputs. On the
 tile's outputs the nets are short (at most 5.2 ps) and the model is within
-1.7 ps. On the cluster, the scan outputs and some pixel outputs have long
-nets (up to 124 ps), and the model is up to 16.3 ps early on them (run
-cluster-route-1, ``scan_out[8]``). Setup of the cluster's outputs should be
-taken with that much margin until the long nets are buffered at the pins.
+1.7 ps. On the cluster, the scan outputs and some pixel outputs had long
+nets (up to 124 ps), and the model was up to 16.3 ps early on them (run
+cluster-route-1, ``scan_out[8]``). Since closure-1 the ports whose nets reach
+further than 100 um have a buffer at the pin; in release-2 the cluster's
+output nets take up to 33.6 ps, and the model is within 7.4 ps of the
+cluster's own timing. Setup of the cluster's outputs should be taken with
+that much margin.
 
 Pins
 ----
@@ -227,7 +230,11 @@ reference pin of every port delay. The models state the tree's latency as
 
 The model figures are the rising edge of each clock pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` in the hand-off models
-of run release-1. The means are sign-off's clock arrival figures of the
+of run release-1. In the hand-off models of release-2 they are, for
+``clk``, 314.6 to 332.1 ps at SS, 234.9 to 253.1 ps at TT and 190.2 to
+209.4 ps at FF, and for ``reg_clk`` 54.8 to 59.8, 40.9 to 44.6 and 32.9 to
+35.9 ps; sign-off's mean for ``clk`` at SS is 555.1 ps there (the TT and FF
+means were not taken in release-2). The means in the table are sign-off's clock arrival figures of the
 same run, in mode ``func``, which times the clock port through the SDC's
 ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate, while the models have
 neither. We have not traced the rest of the difference between the two

@@ -1155,10 +1155,11 @@ Under the fitted RC the same databases read up to 31.6, 39.7 and 46.0 ps
 above sign-off, so the stage figures of the next routed runs will sit higher
 than these.
 
-**Release run.** The final routed tile and top of run release-1, with the
+**Release run.** The final routed tile and top of run release-2, with the
 fitted RC, from ``make bp_tile-correlate`` and ``make bp_cluster-correlate``
-(the full tables, with the placement estimate, are in the run's record).
-Global-route estimate against extraction, nets over 20 um of routed wire:
+inside its ``make signoff`` (the full tables, with the placement estimate,
+are in the run's record). Global-route estimate against extraction, nets over
+20 um of routed wire:
 
 .. list-table::
    :header-rows: 1
@@ -1174,14 +1175,18 @@ Global-route estimate against extraction, nets over 20 um of routed wire:
      - 15.5, 23.0, 37.1, 32.5, 40.3%
      - 89.5, 72.7, 66.1, 50.1, 60.0%
    * - top
-     - M2 (1,034), M3 (846), M4 (1,351), M5 (67), M6 (816), M7 (4)
-     - +5.8, +10.0, -2.3, +18.4, -0.8, -3.4%
-     - 26.4, 70.8, 22.8, 64.0, 26.8, 15.4%
-     - 70.9, 56.0, 73.3, 40.3, 67.0, 75.0%
+     - M2 (1,190), M3 (1,037), M4 (1,347), M5 (64), M6 (808), M7 (8)
+     - +5.8, +10.9, -3.3, +0.2, -1.1, +1.0%
+     - 26.4, 76.3, 22.5, 52.5, 26.4, 21.0%
+     - 72.0, 51.7, 74.0, 59.4, 67.8, 50.0%
 
-Five of eleven groups have their median within 5%, and none has 90% of its
-nets within 15%: the target stays missed (open). Each stage's worst setup
-slack above sign-off's, in ps, against the margin:
+Six of eleven groups have their median within 5%, and none has 90% of its
+nets within 15%: the target stays missed (open). A refit on closure-1's
+routed levels, judged on the same nets, would bring seven of ten groups'
+medians within 5% and none to 90% within 15% (correlate-2): M3 reads 1.9%
+low in the tile and 9.7% high in the top under one value, so no single
+value serves both. Each stage's worst setup slack above sign-off's, in ps,
+against the margin:
 
 .. list-table::
    :header-rows: 1
@@ -1193,20 +1198,20 @@ slack above sign-off's, in ps, against the margin:
    * - placement
      - 40 ps
      - +28.2
-     - -4.8 (flow mode)
+     - -21.5 (flow mode)
    * - clock tree
      - 45 ps
      - -0.8
-     - +76.8 (miss)
+     - +34.0
    * - global route
      - 50 ps
      - +0.3
-     - +28.0
+     - +40.1
 
-The top's clock-tree stage misses its margin because the tile clock trunk's
-estimate to the far tiles is slower than its routed delay; the same
-estimate delayed the register tree and cost the top its setup in release-1
-(review item R5, open).
+Every stage is within its margin at both levels. In release-1 the top's
+clock-tree stage was 76.8 ps above sign-off, because the tile clock trunk's
+estimate to the far tiles was slower than its routed delay; the ECO's clock
+balance on the extracted wires has corrected that since closure-1.
 
 RTL freeze
 ----------

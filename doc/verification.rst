@@ -596,13 +596,16 @@ its 16 items. A sign-off folder without the tile netlist stops flat timing
 with ``final.v is missing``, which ``checks-faults`` shows as well, since that
 entry would need a whole flat session on a clean copy. ``checks-faults`` also
 gives the clock offset check a report whose offset does not add up, one with
-a line cut short, and a missing report, and each of them fails.
+a line cut short, and a missing report, and the cluster's clock slew check a
+copy of the tile's constraints without the FF clock pin budget, and each of
+them fails.
 
 Results
 ~~~~~~~
 
-On the outputs of runs tile-route-4 (the signed-off second build) and
-cluster-route-3.
+On the outputs of run release-2, inside its ``make signoff`` (the cluster's
+clock slew check at abb0f34, run on its own on the same layout, since the
+check at 2477c47 could not read the tile clock budget and failed).
 
 .. list-table::
    :header-rows: 1
@@ -614,23 +617,26 @@ cluster-route-3.
    * - channels
      - widest 11.958 um
    * - notch
-     - empty, routed
+     - empty, routed and placed
    * - SLVT share, routed
-     - tile 24.5% (8,896 of 36,255), cluster 2.9% (916 of 31,290)
+     - tile 24.5% (8,896 of 36,255), cluster 4.6% (1,541 of 33,183)
    * - IR drop split
-     - tile 0.36%, cluster 0.69%, together 1.06%
+     - tile 0.362%, cluster 0.694%, together 1.056%
    * - tile clock offset
-     - port registers -14.5 to +54.6 ps from their spine registers at SS,
-       -9.2 to +42.2 ps at FF (fails); tiles 0, 1, 5 and 6 within 10 ps
+     - port registers -4.0 to +2.4 ps from their spine registers at SS,
+       -5.4 to +5.6 ps at FF
    * - clock slew
-     - tile 71.1 ps at SS; cluster 87.9 ps at one repeater at SS (fails),
-       tile clock pins 26.7 ps at SS and 14.9 ps at FF
+     - tile 71.1 ps at SS; cluster 59.5 ps at SS, tile clock pins 26.5 ps at
+       SS and 14.6 ps at FF
    * - scan chain length
-     - tile chains 1,531 and 1,532, spine chains 1,415 and 1,416
+     - tile chains 1,531 and 1,532, spine chains 1,413 and 1,414
    * - scan shift
      - 4 of 4 tile chains and 38 of 38 cluster chains
    * - flat timing
      - passes, see below
+   * - correlation
+     - fails on both levels' capacitance tables (open, ``signoff/pending``);
+       every stage within its margin
 
 Flat timing by mode, corner and path class, worst slack in ps ("none": no
 path within 200 ps). Classes are paths inside one tile, from the spine into a
@@ -650,17 +656,22 @@ and no setup path within 200 ps.
      - none
      - none
      - none
-     - +29.6
+     - +15.0
    * - ``func`` SS hold
      - +18.9
-     - +71.7
-     - +33.7
-     - +22.3
+     - +88.3
+     - +24.9
+     - +24.5
    * - ``func`` FF hold
      - +4.0
-     - +11.9
-     - +0.8
-     - +5.8
+     - +28.7
+     - +12.5
+     - +6.0
+
+In closure-1 hold from the tiles read -0.1 ps at FF. The tiles' views then
+gave their clock-to-output 2.5 to 3.2% late, and the FF view was written at a
+40 ps clock edge (views-1); with both fixed and the flow's hold allowance on
+the tiles' views at 0.87, the paths from the tiles have 12.5 ps.
 
 No path runs from one tile to another.
 

@@ -383,6 +383,17 @@ logic, without SRAMs or tiles.
      -
      -
      - :doc:`correlate-2`
+   * - release-2
+     - both
+     - 2477c47, from an empty build; release commit 59b3bca
+     - GDS and hand-off set; SIGNOFF PASS at both levels
+     - tile +258.5, cluster +15.0
+     - 0
+     - tile +4.0, cluster +6.0
+     - 0
+     - 0
+     - tile 5,242, cluster 5,085
+     - :doc:`release-2`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.

@@ -10,75 +10,76 @@ OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
 <img src="runs/pictures/bp_cluster_final.png" alt="bp_cluster after routing" width="480">
 
-**Both levels are signed off in run closure-1: SIGNOFF PASS for `bp_tile`
-(28 checks) and for `bp_cluster` (29 checks).** closure-1 built both levels
-from an empty build, through `make signoff` and, after three fixes to the
-flow's own scripts, the rest of its steps by hand in the same checkout at
-commit 8748c3f, as `runs/closure-1.rst` lists. The project's own checks
-pass apart from the items below, each in `signoff/pending` with its figure.
-Release 1.0 (commit efb47e6, run release-1) is the last release; it signed
-off the tile only, and the README of that commit names its verdicts. The
-RTL was frozen at commit 8d98d8f, and changed after it only as the
-specification's "RTL freeze" section lists, each change with its reason.
+**Release 1.1 (commit 59b3bca, run release-2): both levels are signed off.**
+release-2 built both levels from an empty build in a clean clone of commit
+2477c47 with one uninterrupted `make release-build`: `make signoff` gave
+SIGNOFF PASS for `bp_tile` (28 checks) and for `bp_cluster` (29 checks), and
+`make handoff` built and checked every hand-off view. `signoff run --release`
+on the release commit then gave SIGNOFF PASS for both levels
+(`runs/release-2.rst`). Two of the project's own checks failed inside that
+`make signoff`, as listed below: the clock slew check of the cluster, on its
+own parser (fixed in abb0f34 and passing on the same layout), and the two
+correlation checks, which stay open. Release 1.0 (commit efb47e6, run
+release-1) signed off the tile only. The RTL was frozen at commit 8d98d8f,
+and changed after it only as the specification's "RTL freeze" section
+lists, each change with its reason.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`, each with its commit.
-closure-1 is the last run of both levels from an empty build
-(`runs/closure-1.rst`); the tile's figures equal release-1's.
+release-2 is the release run (`runs/release-2.rst`); the tile's figures
+equal closure-1's and release-1's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | tile PASS (28 checks), cluster PASS (29 checks) | closure-1 |
-| worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | closure-1 |
-| worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | closure-1 |
-| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3) | closure-1 |
-| worst hold slack, `bp_cluster`, FF, extracted | 0 | +3.8 ps | closure-1 |
-| netlist against the RTL (sign-off `rtl`) | every output and register | proved at both levels | closure-1 |
-| slew, capacitance, fanout | 320 ps slew | clean at both levels (release-1: cluster 327.6 ps) | closure-1 |
-| flat timing across both levels, func and shift, setup SS, hold SS and FF | 0 | hold from tiles into the spine -0.1 ps at FF (open), +4.2 ps at SS; setup +53.8 ps in the spine; +4.0 ps hold inside a tile, +28.7 ps into tiles | closure-1 |
-| clock slew on the tree, 80 ps; tile clock pins 40 ps SS / 25 ps FF | | tile 49.5 ps; cluster 69.2 ps, tile pins 27.2 / 15.4 ps | closure-1 |
-| tile port registers against their spine registers, SS and FF | 10 ps (review item R5) | SS -7.9 to +0.9 ps, FF -5.9 to +7.2 ps | closure-1 |
-| top clock latency, SS (sign-off's mean at its registers) | | 548 ps, skew 36 ps | closure-1 |
-| subimage cycles at four lanes | 8,700/4 + 200, goal at most 2,400 | 1,819 | closure-1, tile `workload` |
-| cluster cycles per 8,192 pixels | at most 2,400 | 2,048 | closure-1, cluster `workload` |
-| the same after a 4,000-cycle `pix_ready` stall | at most 2,400 | 2,048 | closure-1, cluster `pixstall` |
-| lane latency, bank address to child write | at most 9 cycles | 9 in passes 1 to 3 | closure-1, `make lane-latency` |
-| tile cells, synthesis / placed (planned 24,000, ceiling 72,000) | | 33,857 / 36,255 | closure-1 |
-| top cells of its own, synthesis / placed (planned 14,000, ceiling 42,000) | | 28,878 / 32,313 | closure-1 |
-| starting tile utilization | 52% | 52.3% (55.5% routed) | tile-place-1, release-1 |
-| SLVT share of instances | at most 28% at each level | tile 24.5%, top 4.7% | closure-1 |
-| channels between tiles | at most 12 um | 11.958 um | cluster-place-3 |
-| bounding box, notch | 1.5:1, notch 0.40 W x 0.45 H | 539.46 x 359.64 um, notch 215.8 x 161.8 um | cluster-route-1 |
-| static IR drop, each SRAM at 1.5 mW | 0.6% tile, 1.4% cluster, 2% together | tile 0.36%, cluster 0.69%, together 1.06% | closure-1 |
-| power, sustained workload, SS / TT / FF | | tile 58.2 / 62.0 / 70.1 mW; cluster 484.0 / 518.4 / 590.6 mW (closure-1 at TT: 62.0 and 518.5 mW) | release-1, closure-1 |
-| routing layers | tile M6, top M7, power M8/M9 | as specified | closure-1 |
-| DRC (the kit's deck), LVS | clean | clean at both levels | closure-1 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | closure-1 |
-| coverage, lines and branches | 90% | 100% at both levels | closure-1, and in CI |
-| scan chains shifted through the final netlists | every chain | tile 4 of 4, cluster 38 of 38 | closure-1 |
-| longest scan chain | 1,532 flops | tile 1,532, spine 1,414 | closure-1 (`make chain-length`) |
-| estimated against extracted capacitance, nets over 20 um by main layer | median within 5%, 90% within 15% | global-route estimate: median within 5% on 5 of 10 groups, at best 89.5% within 15% (open) | closure-1 |
-| stage setup slack above sign-off | within each stage's margin | within at every stage of both levels (cluster clock tree 30.3 ps against 45) | closure-1 |
+| sign-off verdict | SIGNOFF PASS | tile PASS (28 checks), cluster PASS (29 checks); PASS at the release bars | release-2 |
+| worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-2 |
+| worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-2 |
+| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3) | release-2 |
+| worst hold slack, `bp_cluster`, FF, extracted | 0 | +6.0 ps | release-2 |
+| netlist against the RTL (sign-off `rtl`) | every output and register | proved at both levels | release-2 |
+| slew, capacitance, fanout | 320 ps slew | clean at both levels (release-1: cluster 327.6 ps) | release-2 |
+| flat timing across both levels, func and shift, setup SS, hold SS and FF | 0 | hold from tiles into the spine +12.5 ps at FF, +24.9 ps at SS (closure-1: -0.1 ps at FF); setup +15.0 ps in the spine; +4.0 ps hold inside a tile, +28.7 ps into tiles | release-2 |
+| clock slew on the tree, 80 ps; tile clock pins 40 ps SS / 25 ps FF | | tile 71.1 ps; cluster 59.5 ps, tile pins 26.5 / 14.6 ps | release-2 (the cluster's check at abb0f34) |
+| tile port registers against their spine registers, SS and FF | 10 ps (review item R5) | SS -4.0 to +2.4 ps, FF -5.4 to +5.6 ps | release-2 |
+| top clock latency, SS (sign-off's mean at its registers) | | 555 ps, skew 34 ps | release-2 |
+| subimage cycles at four lanes | 8,700/4 + 200, goal at most 2,400 | 1,819 | release-2, tile `workload` |
+| cluster cycles per 8,192 pixels | at most 2,400 | 2,048 | release-2, cluster `workload` |
+| the same after a 4,000-cycle `pix_ready` stall | at most 2,400 | 2,048 | release-2, cluster `pixstall` |
+| lane latency, bank address to child write | at most 9 cycles | 9 in passes 1 to 3 | release-2, `make lane-latency` |
+| tile cells, synthesis / placed (planned 24,000, ceiling 72,000) | | 33,857 / 36,255 | release-2 |
+| top cells of its own, synthesis / placed (planned 14,000, ceiling 42,000) | | 28,878 / 33,183 | release-2 |
+| starting tile utilization | 52% | 52.3% (53.1% placed) | release-2 |
+| SLVT share of instances | at most 28% at each level | tile 24.5%, top 4.6% | release-2 |
+| channels between tiles | at most 12 um | 11.958 um | release-2 |
+| bounding box, notch | 1.5:1, notch 0.40 W x 0.45 H | 539.46 x 359.64 um, notch 215.8 x 161.8 um | release-2 |
+| static IR drop, each SRAM at 1.5 mW | 0.6% tile, 1.4% cluster, 2% together | tile 0.36%, cluster 0.69%, together 1.056% | release-2 |
+| power, sustained workload, SS / TT / FF | | tile 58.2 / 62.0 / 70.1 mW; cluster 484.0 / 518.4 / 590.6 mW (release-2 at TT: 62.0 and 518.5 mW) | release-1, release-2 |
+| routing layers | tile M6, top M7, power M8/M9 | as specified | release-2 |
+| DRC (the kit's deck), LVS | clean | clean at both levels | release-2 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | closure-1, release-2 (cluster) |
+| coverage, lines and branches | 90% | 100% at both levels | release-2, and in CI |
+| scan chains shifted through the final netlists | every chain | tile 4 of 4, cluster 38 of 38 | release-2 |
+| longest scan chain | 1,532 flops | tile 1,532, spine 1,414 | release-2 (`make chain-length`) |
+| hand-off models against the routed levels' own port timing | 3 ps, plus the net's delay on outputs | tile 1.64 ps, cluster 7.35 ps on outputs with nets up to 33.55 ps; check passes (release-1: failed, 12.1 ps) | release-2, `make handoff` |
+| estimated against extracted capacitance, nets over 20 um by main layer | median within 5%, 90% within 15% | global-route estimate: median within 5% on 6 of 11 groups, at best 89.5% within 15% (open) | release-2 |
+| stage setup slack above sign-off | within each stage's margin | within at every stage of both levels (cluster clock tree 34.0 ps against 45) | release-2 |
 
 Open items, each in `signoff/pending` or in its run record:
 
-- Flat timing: hold from `u_tile_7`'s `px_valid` register into the spine
-  misses by 0.1 ps at FF (release-1: -11.7 ps); every other flat item
-  passes. The tiles' FF views are written at a slower clock edge than the
-  cluster delivers.
-- Correlation: the global-route estimate's median is within 5% on 5 of 10
+- Correlation: the global-route estimate's median is within 5% on 6 of 11
   main-layer groups, and no group has 90% of its nets within 15% (best
-  89.5%). Every stage is within its setup margin at both levels.
-- The hand-off models' clock-to-output arcs lie about 11 ps above the routed
-  levels' own timing at SS (3 ps allowed), at both levels (release-1); the
-  model writer's table stands 4.0 to 5.6 ps above the timer's own arrival at
-  every load, and the cause in the model writer is not found.
-- closure-1 is not one uninterrupted `make signoff`: its ECO stage needed
-  three fixes during the run, and a second tile views' rewrite would have
-  rebuilt the cluster (fixed). A run of `make signoff` from an empty build at
-  the final commit has not been made.
-- Release 1.0 predates this closure; no release run was made on it.
+  89.5%). Three fits were tried (the platform's values, the fit on
+  tile-route-3 and cluster-route-1, a refit on closure-1 judged on its own
+  nets: 7 of 10 groups, best 88.2%); one R and C per layer cannot follow a
+  net's detours, vias and neighbours. Both correlation checks fail `make
+  signoff`. Every stage is within its setup margin at both levels.
+- The cluster's clock slew check failed inside release-2's `make signoff`,
+  because its parser did not read the tile clock budget in the form that
+  2477c47 gave it. abb0f34 fixed the parser, and the check passes on
+  release-2's layout, run on its own; no `make signoff` has run with it.
+- Repair built `scan_en` as a chain of up to 67 buffers. It meets timing,
+  but a tree would be the usual structure.
 
 ## Building and testing
 
