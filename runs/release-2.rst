@@ -42,6 +42,22 @@ Times of the first step, from the files' dates:
    * - ``make handoff``
      - 10 min
 
+Release verdicts
+----------------
+
+On the release commit 59b3bca, ``make release-signoff``
+(``build/release/steps.txt``)::
+
+    SIGNOFF PASS bp_tile: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bp_cluster: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The tile took 610 s and the cluster 2,851 s at ``-j 8``, the cluster's run
+beside a CI run of ``.ci/run``. At the release bars a pending row excuses
+nothing; ``signoff/pending`` held only the project's own ``correlate``
+row, which no sign-off check reads. The tile's release run gave its clock
+latency at SS as 231 ps with 45 ps of skew, and 27 of 30 mutants (20 of 20
+control) caught.
+
 What ``make signoff`` reported
 ------------------------------
 

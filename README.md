@@ -57,7 +57,7 @@ equal closure-1's and release-1's.
 | power, sustained workload, SS / TT / FF | | tile 58.2 / 62.0 / 70.1 mW; cluster 484.0 / 518.4 / 590.6 mW (release-2 at TT: 62.0 and 518.5 mW) | release-1, release-2 |
 | routing layers | tile M6, top M7, power M8/M9 | as specified | release-2 |
 | DRC (the kit's deck), LVS | clean | clean at both levels | release-2 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | closure-1, release-2 (cluster) |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | release-2 |
 | coverage, lines and branches | 90% | 100% at both levels | release-2, and in CI |
 | scan chains shifted through the final netlists | every chain | tile 4 of 4, cluster 38 of 38 | release-2 |
 | longest scan chain | 1,532 flops | tile 1,532, spine 1,414 | release-2 (`make chain-length`) |
@@ -78,6 +78,10 @@ Open items, each in `signoff/pending` or in its run record:
   because its parser did not read the tile clock budget in the form that
   2477c47 gave it. abb0f34 fixed the parser, and the check passes on
   release-2's layout, run on its own; no `make signoff` has run with it.
+- The ECO stage runs on every `make signoff` and reads the level's final
+  database, which after a repair is its own earlier result: a second `make
+  signoff` in the same checkout would balance and repair that database again
+  rather than only check it. release-2 ran it once, from an empty build.
 - Repair built `scan_en` as a chain of up to 67 buffers. It meets timing,
   but a tree would be the usual structure.
 
