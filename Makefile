@@ -67,25 +67,32 @@ ci-flow:
 	$(MAKE) bp_cluster-synth
 	signoff run signoff/bp_cluster.toml --early build/bp_cluster/results/1_2_yosys.v --out build/signoff/ci_cluster_early
 
-# Both levels from a clean checkout to GDS, the tile's views from its routed database, the
-# project's own checks, sign-off of the tile and then the cluster, and the checks that read
-# sign-off's outputs. Every check and each sign-off verdict is kept, so one failure leaves the
-# rest running, and the run fails if any of them failed.
+# Both levels from a clean checkout to GDS, the tile's views from its layout, the project's own
+# checks, sign-off of the tile and then the cluster, and the checks that read sign-off's outputs.
+# Every check and each sign-off verdict is kept, so one failure leaves the rest running, and the
+# run fails if any of them failed. Each part's exit status and wall time go into
+# build/signoff_steps.txt.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv with the figures of this run.
 SIGNOFF_RECORD ?=
+SIGNOFF_STEPS = build/signoff_steps.txt
+SIGNOFF_STEP = part() { \
+	  name=$$1; shift; start=$$(date +%s); "$$@"; code=$$?; \
+	  echo "$$name exit $$code seconds $$(( $$(date +%s) - start ))" >> $(SIGNOFF_STEPS); \
+	  [ $$code -eq 0 ] || { status=1; failed="$$failed $$name"; }; \
+	  return $$code; \
+	}
 signoff:
-	$(MAKE) bp_tile-final bp_tile-eco
-	$(MAKE) bp_tile-handoff-views
-	$(MAKE) bp_cluster-final bp_cluster-eco bp_cluster-views
-	status=0; failed=""; \
-	for check in $(LAYOUT_CHECKS); do \
-	  $(MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
-	done; \
-	signoff run signoff/bp_tile.toml -j 8 $(SIGNOFF_RECORD) || { status=1; failed="$$failed signoff-bp_tile"; }; \
-	signoff run signoff/bp_cluster.toml -j 8 $(SIGNOFF_RECORD) || { status=1; failed="$$failed signoff-bp_cluster"; }; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check || { status=1; failed="$$failed $$check"; }; \
-	done; \
+	mkdir -p build
+	: > $(SIGNOFF_STEPS)
+	status=0; failed=""; $(SIGNOFF_STEP); \
+	part bp_tile-flow $(MAKE) bp_tile-final bp_tile-eco && \
+	part bp_tile-handoff-views $(MAKE) bp_tile-handoff-views && \
+	part bp_cluster-flow $(MAKE) bp_cluster-final bp_cluster-eco bp_cluster-views || exit 1; \
+	for check in $(LAYOUT_CHECKS); do part $$check $(MAKE) $$check; done; \
+	part signoff-bp_tile signoff run signoff/bp_tile.toml -j 8 $(SIGNOFF_RECORD); \
+	part signoff-bp_cluster signoff run signoff/bp_cluster.toml -j 8 $(SIGNOFF_RECORD); \
+	for check in $(SIGNOFF_CHECKS); do part $$check $(MAKE) $$check; done; \
+	cat $(SIGNOFF_STEPS); \
 	echo "make signoff: failed:$${failed:- none}"; \
 	exit $$status
 

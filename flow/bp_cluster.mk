@@ -48,27 +48,15 @@ bp_cluster-grt: bp_cluster-cts
 bp_cluster-route: bp_cluster-cts
 	$(CLUSTER_ORFS) route $(CLUSTER_LATE)
 bp_cluster-final: bp_cluster-route
-	$(CLUSTER_ORFS) finish $(CLUSTER_LATE)
+	$(CLUSTER_ORFS) do-final-results $(CLUSTER_LATE)
 
-# timing ECO on the routed cluster, the last stage: a repaired database gets its final report and
-# GDS in CLUSTER_WORK/eco and then replaces the flow's final results; one that meets setup, with
-# no clock swap to make, stays as it is. The stock flow's 6_final.sdc is a copy of the route's
-# constraints, which the repaired database keeps.
+# timing ECO on the routed cluster, the last stage: its results, 7_timing_eco.* in CLUSTER_ECO/results,
+# are the cluster's layout for every later step (flow/common/eco.mk)
 CLUSTER_ECO = $(CLUSTER_WORK)/eco
-CLUSTER_ECO_DIRS = RESULTS_DIR=$(CLUSTER_ECO)/results LOG_DIR=$(CLUSTER_ECO)/logs \
-  REPORTS_DIR=$(CLUSTER_ECO)/reports OBJECTS_DIR=$(CLUSTER_ECO)/objects
+CLUSTER_LAYOUT = $(CLUSTER_ECO)/results/7_timing_eco
 .PHONY: bp_cluster-eco
 bp_cluster-eco: bp_cluster-final
-	mkdir -p $(CLUSTER_ECO)/results $(CLUSTER_ECO)/logs $(CLUSTER_ECO)/reports $(CLUSTER_ECO)/objects
-	rm -f $(CLUSTER_ECO)/results/unchanged
-	$(CLUSTER_ORFS) do-eco ECO_RESULTS=$(CLUSTER_ECO)/results LOG_DIR=$(CLUSTER_ECO)/logs REPORTS_DIR=$(CLUSTER_ECO)/reports \
-	  $(CLUSTER_LATE)
-	if [ ! -f $(CLUSTER_ECO)/results/unchanged ]; then \
-	  cp $(CLUSTER_WORK)/results/1_2_yosys.v $(CLUSTER_ECO)/results/ && \
-	  cp $(CLUSTER_WORK)/results/6_final.sdc $(CLUSTER_ECO)/results/ && \
-	  $(CLUSTER_ORFS) $(CLUSTER_ECO_DIRS) do-6_report do-gds $(CLUSTER_LATE) && \
-	  python3 $(CLUSTER_ROOT)/flow/common/eco_promote.py $(CLUSTER_ECO) $(CLUSTER_WORK); \
-	fi
+	$(CLUSTER_ORFS) do-timing-eco $(CLUSTER_LATE)
 
 # static IR estimate, by default of the placed database (IR_STAGE, IR_ODB, IR_POWER_TSV, IR_REGRID)
 .PHONY: bp_cluster-ir-estimate
@@ -84,7 +72,7 @@ bp_cluster-slew:
 # hand-off views of the routed cluster: LEF, and Liberty at ss, ff and tt
 .PHONY: bp_cluster-views
 bp_cluster-views: bp_cluster-eco
-	$(CLUSTER_ORFS) do-views
+	$(CLUSTER_ORFS) do-views RESULTS_DIR=$(dir $(CLUSTER_LAYOUT)) ABSTRACT_SOURCE=$(notdir $(CLUSTER_LAYOUT))
 
 # flat timing of both levels' sign-off outputs (build/signoff/bp_tile and build/signoff/bp_cluster)
 .PHONY: bp_cluster-flat

@@ -52,7 +52,7 @@ bp_tile-route: bp_tile-cts
 	$(TILE_ORFS) route $(TILE_LATE)
 
 bp_tile-final: bp_tile-route
-	$(TILE_ORFS) finish $(TILE_LATE)
+	$(TILE_ORFS) do-final-results $(TILE_LATE)
 
 # CI: through global placement, failing on an unconstrained endpoint, an SDC pattern that matches
 # nothing, an illegal macro or a supply that is not in one piece
@@ -78,28 +78,18 @@ bp_tile-views: tech
 	$(TILE_ORFS) $(TILE_WORK)/results/$(TILE_VIEW_SOURCE).odb
 	$(TILE_ORFS) do-views ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE)
 
-# timing ECO on the routed tile, the last stage: a repaired database gets its final report and GDS
-# in TILE_WORK/eco and then replaces the flow's final results; one that meets setup stays as it is
+# timing ECO on the routed tile, the last stage: its results, 7_timing_eco.* in TILE_ECO/results, are
+# the tile's layout for every later step (flow/common/eco.mk)
 TILE_ECO = $(TILE_WORK)/eco
-TILE_ECO_DIRS = RESULTS_DIR=$(TILE_ECO)/results LOG_DIR=$(TILE_ECO)/logs \
-  REPORTS_DIR=$(TILE_ECO)/reports OBJECTS_DIR=$(TILE_ECO)/objects
+TILE_LAYOUT = $(TILE_ECO)/results/7_timing_eco
 .PHONY: bp_tile-eco
 bp_tile-eco: bp_tile-final
-	mkdir -p $(TILE_ECO)/results $(TILE_ECO)/logs $(TILE_ECO)/reports $(TILE_ECO)/objects
-	rm -f $(TILE_ECO)/results/unchanged
-	$(TILE_ORFS) do-eco ECO_RESULTS=$(TILE_ECO)/results LOG_DIR=$(TILE_ECO)/logs REPORTS_DIR=$(TILE_ECO)/reports \
-	  $(TILE_LATE)
-	if [ ! -f $(TILE_ECO)/results/unchanged ]; then \
-	  cp $(TILE_WORK)/results/1_2_yosys.v $(TILE_ECO)/results/ && \
-	  cp $(TILE_WORK)/results/6_final.sdc $(TILE_ECO)/results/ && \
-	  $(TILE_ORFS) $(TILE_ECO_DIRS) do-6_report do-gds $(TILE_LATE) && \
-	  $(PYTHON) $(TILE_ROOT)/flow/common/eco_promote.py $(TILE_ECO) $(TILE_WORK); \
-	fi
+	$(TILE_ORFS) do-timing-eco $(TILE_LATE)
 
 # hand-off views: LEF and Liberty of the routed tile with its extracted parasitics
 .PHONY: bp_tile-handoff-views
 bp_tile-handoff-views: bp_tile-eco
-	$(MAKE) --no-print-directory -f $(TILE_ROOT)/flow/bp_tile.mk bp_tile-views TILE_VIEW_SOURCE=6_final
+	$(TILE_ORFS) do-views RESULTS_DIR=$(dir $(TILE_LAYOUT)) ABSTRACT_SOURCE=$(notdir $(TILE_LAYOUT))
 
 # estimated against extracted parasitics, and each stage's slack against sign-off's whole run
 TILE_SIGNOFF = $(TILE_ROOT)/build/signoff/bp_tile
@@ -129,6 +119,6 @@ bp_tile-clock-slew-fault:
 	mkdir -p $(TILE_SLEW_FAULT)
 	! $(TILE_ORFS) do-clock-slew CLOCK_SLEW_SCALE=0.5 LOG_DIR=$(TILE_SLEW_FAULT)
 	grep -q '^FAIL  ss func: .* pins over' $(TILE_SLEW_FAULT)/clock_slew_ss_func.log
-	! $(TILE_ORFS) do-clock-slew CLOCK_SLEW_SOURCE=missing LOG_DIR=$(TILE_SLEW_FAULT)
+	! $(TILE_ORFS) do-clock-slew CLOCK_SLEW_LAYOUT=$(TILE_WORK)/missing LOG_DIR=$(TILE_SLEW_FAULT)
 	grep -q '^FAIL  .*missing.odb is missing' $(TILE_SLEW_FAULT)/clock_slew_ss_func.log
 	@echo "the clock slew check failed on both bad inputs"

@@ -1,4 +1,4 @@
-# Hand-off set of both levels from their routed databases: make -f flow/handoff.mk handoff
+# Hand-off set of both levels from their layouts: make -f flow/handoff.mk handoff
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF ?= $(HANDOFF_ROOT)/build/handoff
@@ -28,28 +28,28 @@ handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_LOGS)
 
-	$(TILE_ORFS) do-handoff HANDOFF_DIR=$(HANDOFF)/bp_tile $(HANDOFF_SETTINGS)
-	$(CLUSTER_ORFS) do-handoff HANDOFF_DIR=$(HANDOFF)/bp_cluster $(HANDOFF_SETTINGS)
+	$(TILE_ORFS) do-handoff HANDOFF_DIR=$(HANDOFF)/bp_tile LAYOUT=$(TILE_LAYOUT) $(HANDOFF_SETTINGS)
+	$(CLUSTER_ORFS) do-handoff HANDOFF_DIR=$(HANDOFF)/bp_cluster LAYOUT=$(CLUSTER_LAYOUT) $(HANDOFF_SETTINGS)
 
 	$(PYTHON) $(HANDOFF_ROOT)/flow/common/lef_outline.py $(HANDOFF)/bp_cluster/bp_cluster.lef \
 	  --notch $$(cat $(HANDOFF_LOGS)/bp_cluster_notch.txt)
 
-	for level in bp_tile bp_cluster; do \
-	  cp $(HANDOFF_ROOT)/build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	for pair in bp_tile:$(TILE_LAYOUT) bp_cluster:$(CLUSTER_LAYOUT); do \
+	  level=$${pair%%:*}; layout=$${pair#*:}; \
+	  cp $$layout.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	  for corner in ss tt ff; do \
-	    cp $(HANDOFF_ROOT)/build/$$level/results/6_final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	    cp $$layout.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	  rm -f $(HANDOFF)/$$level/$$level.source; \
 	done
 
 	$(PYTHON) $(HANDOFF_ROOT)/flow/common/manifest.py $(HANDOFF) --root $(HANDOFF_ROOT) \
 	  --run bp_tile=$(TILE_RUN) --run bp_cluster=$(CLUSTER_RUN) \
-	  --source bp_tile=$(HANDOFF_ROOT)/build/bp_tile/results/6_final.odb \
-	  --source bp_cluster=$(HANDOFF_ROOT)/build/bp_cluster/results/6_final.odb
+	  --source bp_tile=$(TILE_LAYOUT).odb --source bp_cluster=$(CLUSTER_LAYOUT).odb
 
 handoff-check:
-	$(TILE_ORFS) do-port-timing $(HANDOFF_SETTINGS)
-	$(CLUSTER_ORFS) do-port-timing TILE_VIEWS=$(HANDOFF)/bp_tile $(HANDOFF_SETTINGS)
+	$(TILE_ORFS) do-port-timing LAYOUT=$(TILE_LAYOUT) $(HANDOFF_SETTINGS)
+	$(CLUSTER_ORFS) do-port-timing TILE_VIEWS=$(HANDOFF)/bp_tile LAYOUT=$(CLUSTER_LAYOUT) $(HANDOFF_SETTINGS)
 	$(CHECK) $(HANDOFF) --timing $(HANDOFF_LOGS)
 
 # The check must fail on each of these bad views for the reason expected, with a failure that the

@@ -394,6 +394,17 @@ logic, without SRAMs or tiles.
      - 0
      - tile 5,242, cluster 5,085
      - :doc:`release-2`
+   * - eco-stage-1
+     - both
+     - release-2's build at 59b3bca, in a checkout of the change
+     - timing ECO rerun twice; results unchanged
+     - tile +25.3 (flow mode), cluster +15.0
+     -
+     - tile +4.0, cluster +6.0
+     -
+     -
+     -
+     - :doc:`eco-stage-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.

@@ -5,11 +5,12 @@ patience = 8
 [vars]
 tile_views = "build/bp_tile/views"
 results = "build/bp_cluster/results"
+layout = "build/bp_cluster/eco/results/7_timing_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -18,7 +19,7 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "bp_tile"
 lef = "$tile_views/bp_tile.lef"
-gds = "build/bp_tile/results/6_final.gds"
+gds = "build/bp_tile/eco/results/7_timing_eco.gds"
 lib = { slow = "$tile_views/bp_tile_ss.lib", typical = "$tile_views/bp_tile_tt.lib", fast = "$tile_views/bp_tile_ff.lib" }
 
 [[mode]]
@@ -82,17 +83,17 @@ reason = "byte addresses are word aligned, so bits 1:0 are ignored, and no writa
 
 [[fault]]
 name = "notch_cell"
-build = "python3 tests/plant_fault.py build/bp_cluster/results/6_final.odb build/bp_cluster/results/6_final.odb --fault notch-cell"
-command = "python3 tests/check_notch.py build/bp_cluster/results/6_final.odb --routed"
+build = "python3 tests/plant_fault.py build/bp_cluster/eco/results/7_timing_eco.odb build/bp_cluster/eco/results/7_timing_eco.odb --fault notch-cell"
+command = "python3 tests/check_notch.py build/bp_cluster/eco/results/7_timing_eco.odb --routed"
 says = "FAIL  cells"
-needs = ["build/bp_cluster/results/6_final.odb"]
+needs = ["build/bp_cluster/eco/results/7_timing_eco.odb"]
 
 [[fault]]
 name = "notch_strap"
-build = "python3 tests/plant_fault.py build/bp_cluster/results/6_final.odb build/bp_cluster/results/6_final.odb --fault notch-strap"
-command = "python3 tests/check_notch.py build/bp_cluster/results/6_final.odb --routed"
+build = "python3 tests/plant_fault.py build/bp_cluster/eco/results/7_timing_eco.odb build/bp_cluster/eco/results/7_timing_eco.odb --fault notch-strap"
+command = "python3 tests/check_notch.py build/bp_cluster/eco/results/7_timing_eco.odb --routed"
 says = "FAIL  supply shapes"
-needs = ["build/bp_cluster/results/6_final.odb"]
+needs = ["build/bp_cluster/eco/results/7_timing_eco.odb"]
 
 [[fault]]
 name = "notch_placed"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/bp_tile/results/1_2_yosys.v"
-odb = "build/bp_tile/results/6_final.odb"
-gds = "build/bp_tile/results/6_final.gds"
+odb = "build/bp_tile/eco/results/7_timing_eco.odb"
+gds = "build/bp_tile/eco/results/7_timing_eco.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -50,10 +50,10 @@ needs = ["build/bp_tile/results/2_floorplan.odb", "build/bp_tile/results/3_place
 
 [[fault]]
 name = "slvt_share"
-build = "python3 tests/plant_fault.py build/bp_tile/results/6_final.odb build/bp_tile/results/6_final.odb --fault all-slvt"
-command = "python3 tests/check_vt_share.py bp_tile=build/bp_tile/results/6_final.odb"
+build = "python3 tests/plant_fault.py build/bp_tile/eco/results/7_timing_eco.odb build/bp_tile/eco/results/7_timing_eco.odb --fault all-slvt"
+command = "python3 tests/check_vt_share.py bp_tile=build/bp_tile/eco/results/7_timing_eco.odb"
 says = "FAIL  bp_tile"
-needs = ["build/bp_tile/results/6_final.odb"]
+needs = ["build/bp_tile/eco/results/7_timing_eco.odb"]
 
 [[fault]]
 name = "chain_length"
@@ -66,26 +66,26 @@ patch = "tests/faults/lane_latency_delay.patch"
 command = "bash tests/lane_latency/run.sh"
 says = "FAIL  pass 1 first word"
 
-# The scan shift reads the latest tile database, which is 6_final.odb in a copy.
+# The scan shift reads the latest tile database, which is the layout in a copy.
 [[fault]]
 name = "scan_shift"
-build = "python3 tests/plant_fault.py build/bp_tile/results/6_final.odb build/bp_tile/results/6_final.odb --fault open-scan"
-command = "make -f tests/checks.mk scan-shift SCAN_TILE_ODB=build/bp_tile/results/6_final.odb"
+build = "python3 tests/plant_fault.py build/bp_tile/eco/results/7_timing_eco.odb build/bp_tile/eco/results/7_timing_eco.odb --fault open-scan"
+command = "make -f tests/checks.mk scan-shift SCAN_TILE_ODB=build/bp_tile/eco/results/7_timing_eco.odb"
 says = "FAIL  chain"
-needs = ["build/bp_tile/results/6_final.odb"]
+needs = ["build/bp_tile/eco/results/7_timing_eco.odb"]
 
 # The scan input proof reads the tile's final netlist: one scan_in bit also wired to the first D
 # pin in it, or every scan_en connection moved to rst_n.
 [[fault]]
 name = "scan_input_load"
-build = "sed -i '0,/[.]D(/s/[.]D([^)]*)/.D(scan_in[1])/' build/bp_tile/results/6_final.v"
-command = "python3 tests/check_tile_scan_inputs.py build/bp_tile/results/6_final.v"
+build = "sed -i '0,/[.]D(/s/[.]D([^)]*)/.D(scan_in[1])/' build/bp_tile/eco/results/7_timing_eco.v"
+command = "python3 tests/check_tile_scan_inputs.py build/bp_tile/eco/results/7_timing_eco.v"
 says = "FAIL  scan_in[1]  reaches D of"
-needs = ["build/bp_tile/results/6_final.v"]
+needs = ["build/bp_tile/eco/results/7_timing_eco.v"]
 
 [[fault]]
 name = "scan_enable_source"
-build = "sed -E -i 's/[.]([A-Z]+)[(]scan_en[)]/.\\1(rst_n)/' build/bp_tile/results/6_final.v"
-command = "python3 tests/check_tile_scan_inputs.py build/bp_tile/results/6_final.v"
+build = "sed -E -i 's/[.]([A-Z]+)[(]scan_en[)]/.\\1(rst_n)/' build/bp_tile/eco/results/7_timing_eco.v"
+command = "python3 tests/check_tile_scan_inputs.py build/bp_tile/eco/results/7_timing_eco.v"
 says = "comes from input rst_n, not scan_en"
-needs = ["build/bp_tile/results/6_final.v"]
+needs = ["build/bp_tile/eco/results/7_timing_eco.v"]

@@ -53,7 +53,7 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="such as build/bp_cluster/reports/6_final_tile_clock_offset.rpt")
+    parser.add_argument("report", help="such as build/bp_cluster/eco/reports/6_final_tile_clock_offset.rpt")
     args = parser.parse_args()
     if not os.path.exists(args.report):
         print(f"FAIL  no report {args.report}")

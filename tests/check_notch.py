@@ -64,7 +64,7 @@ def notch_contents(block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("database", help="the cluster, such as build/bp_cluster/results/6_final.odb")
+    parser.add_argument("database", help="the cluster, such as build/bp_cluster/eco/results/7_timing_eco.odb")
     parser.add_argument("--routed", action="store_true", help="the database must hold signal wires")
     args = parser.parse_args()
     if not os.path.exists(args.database):

@@ -423,7 +423,7 @@ def read_netlist(path, top):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="the tile's final netlist, such as build/bp_tile/results/6_final.v")
+    parser.add_argument("netlist", help="the tile's final netlist, such as build/bp_tile/eco/results/7_timing_eco.v")
     parser.add_argument("--top", default="bp_tile")
     args = parser.parse_args()
 

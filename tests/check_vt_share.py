@@ -20,7 +20,7 @@ def counted(master):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", nargs="+", help="NAME=DATABASE, such as bp_tile=build/bp_tile/results/6_final.odb")
+    parser.add_argument("level", nargs="+", help="NAME=DATABASE, such as bp_tile=build/bp_tile/eco/results/7_timing_eco.odb")
     args = parser.parse_args()
 
     failed = 0

@@ -4,15 +4,17 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
 PYTHON ?= python3
 
-# latest database of each level, and the chain lengths its flow reported
+# latest database of each level, the timing ECO's layout once it exists, and the chain lengths its
+# flow reported
 CHECKS_STAGES = 3_place 4_cts 5_route 6_final
+LAYOUT_NAME = eco/results/7_timing_eco
 SCAN_TILE_WORK ?= $(CHECKS_ROOT)/build/bp_tile
 SCAN_TILE_ODB ?= $(lastword $(SCAN_TILE_WORK)/results/3_place.odb \
-  $(wildcard $(CHECKS_STAGES:%=$(SCAN_TILE_WORK)/results/%.odb)))
+  $(wildcard $(CHECKS_STAGES:%=$(SCAN_TILE_WORK)/results/%.odb) $(SCAN_TILE_WORK)/$(LAYOUT_NAME).odb))
 SCAN_TILE_REPORT ?= $(SCAN_TILE_WORK)/reports/scan_chains.txt
 SCAN_CLUSTER_WORK ?= $(CHECKS_ROOT)/build/bp_cluster
 SCAN_CLUSTER_ODB ?= $(lastword $(SCAN_CLUSTER_WORK)/results/3_place.odb \
-  $(wildcard $(CHECKS_STAGES:%=$(SCAN_CLUSTER_WORK)/results/%.odb)))
+  $(wildcard $(CHECKS_STAGES:%=$(SCAN_CLUSTER_WORK)/results/%.odb) $(SCAN_CLUSTER_WORK)/$(LAYOUT_NAME).odb))
 SCAN_CLUSTER_REPORT ?= $(SCAN_CLUSTER_WORK)/logs/3_3_place_gp.log
 
 SCAN_SHIFT = $(PYTHON) $(CHECKS_ROOT)/tests/scan_shift/run.py
@@ -54,9 +56,9 @@ SCAN_CLUSTER_CHAINS = bp_tile=$(SCAN_TILE_REPORT) bp_cluster=$(SCAN_CLUSTER_REPO
 chain-length:
 	$(PYTHON) $(CHECKS_ROOT)/tests/check_chain_length.py $(SCAN_CLUSTER_CHAINS)
 
-# on the routed databases of both levels
-FINAL_TILE_ODB ?= $(SCAN_TILE_WORK)/results/6_final.odb
-FINAL_CLUSTER_ODB ?= $(SCAN_CLUSTER_WORK)/results/6_final.odb
+# on the layouts of both levels
+FINAL_TILE_ODB ?= $(SCAN_TILE_WORK)/$(LAYOUT_NAME).odb
+FINAL_CLUSTER_ODB ?= $(SCAN_CLUSTER_WORK)/$(LAYOUT_NAME).odb
 vt-share:
 	$(PYTHON) $(CHECKS_ROOT)/tests/check_vt_share.py bp_tile=$(FINAL_TILE_ODB) bp_cluster=$(FINAL_CLUSTER_ODB)
 
@@ -64,10 +66,10 @@ notch:
 	$(PYTHON) $(CHECKS_ROOT)/tests/check_notch.py $(FINAL_CLUSTER_ODB) --routed
 
 clock-offset:
-	$(PYTHON) $(CHECKS_ROOT)/tests/check_clock_offset.py $(SCAN_CLUSTER_WORK)/reports/6_final_tile_clock_offset.rpt
+	$(PYTHON) $(CHECKS_ROOT)/tests/check_clock_offset.py $(SCAN_CLUSTER_WORK)/eco/reports/6_final_tile_clock_offset.rpt
 
 # The cluster's func-mode false path to the tiles' scan inputs rests on this proof.
-FINAL_TILE_NETLIST ?= $(SCAN_TILE_WORK)/results/6_final.v
+FINAL_TILE_NETLIST ?= $(SCAN_TILE_WORK)/$(LAYOUT_NAME).v
 tile-scan-inputs:
 	$(PYTHON) $(CHECKS_ROOT)/tests/check_tile_scan_inputs.py $(FINAL_TILE_NETLIST) --top bp_tile
 

@@ -8,7 +8,7 @@ CLUSTER_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_ROOT := $(abspath $(CLUSTER_FLOW)/../..)
 TECH_DIR ?= $(PROJECT_ROOT)/build/tech
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/bp_tile/views
-TILE_RESULTS ?= $(PROJECT_ROOT)/build/bp_tile/results
+TILE_LAYOUT ?= $(PROJECT_ROOT)/build/bp_tile/eco/results/7_timing_eco
 COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 export CLUSTER_FLOW PROJECT_ROOT TILE_VIEWS COMMON_FLOW
 
@@ -114,8 +114,8 @@ export SLEW_MARGIN = 20
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/pre_final.tcl
 export POST_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_report.tcl
-# The tiles' layout comes from the tile's own run.
-export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
+# The tiles' layout comes from the tile's own run, after its timing ECO.
+export ADDITIONAL_GDS = $(TILE_LAYOUT).gds
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/bp_tile_tt.lib
 
 # static IR estimate of a placed or routed database, both rails at TT
@@ -146,6 +146,9 @@ export ECO_CLOCK_TCL = $(CLUSTER_FLOW)/clock_balance.tcl
 # closure-1 the flow's last hold repair came before the detailed route and the balance, and flat
 # timing read hold from u_tile_7 into the spine at -0.1 ps at FF.
 export ECO_HOLD_TCL = $(CLUSTER_FLOW)/eco_hold.tcl
+ECO_INPUTS = $(addprefix $(CLUSTER_FLOW)/,clock_arrivals.tcl supply_rc.tcl stage_report.tcl clock_latency.tcl) \
+  $(COMMON_FLOW)/timing_report.tcl $(TILE_VIEWS)/bp_tile_ss.lib $(TILE_VIEWS)/bp_tile_ff.lib $(TILE_VIEWS)/bp_tile_tt.lib \
+  $(TILE_VIEWS)/bp_tile.lef $(TILE_LAYOUT).gds
 include $(COMMON_FLOW)/eco.mk
 
 # slew and capacitance of SLEW_STAGE at ss, tt and ff, one corner a session
@@ -219,7 +222,7 @@ GRT_INPUTS = $(addprefix $(CLUSTER_FLOW)/,pre_route.tcl post_route.tcl long_nets
 GRT_SETTINGS = TECH_SETUP_MARGIN_GRT LONG_NET_UM REPEATER_UM LONG_NET_SLEW_MARGIN SLEW_MARGIN
 FINAL_INPUTS = $(addprefix $(CLUSTER_FLOW)/,pre_final.tcl supply_rc.tcl final_report.tcl)
 FINAL_SETTINGS = CORNERS
-GDS_INPUTS = $(TILE_RESULTS)/6_final.gds
+GDS_INPUTS = $(TILE_LAYOUT).gds
 stamp_settings = $(foreach name,$($(1)_SETTINGS),'$(name)=$($(name))')
 
 $(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(STAMPS)/synth
@@ -229,6 +232,7 @@ $(RESULTS_DIR)/4_1_cts.odb: $(STAMPS)/cts
 $(RESULTS_DIR)/5_1_grt.odb: $(STAMPS)/grt
 $(LOG_DIR)/6_report.log: $(STAMPS)/final
 $(RESULTS_DIR)/6_1_merged.gds: $(STAMPS)/gds
+$(OBJECTS_DIR)/6_final_gds.done: $(STAMPS)/gds
 
 $(STAMPS)/%: FORCE
 	@$(PYTHON_EXE) $(COMMON_FLOW)/stamp.py $@ --file $($(call stage_upper,$*)_INPUTS) \

@@ -113,6 +113,7 @@ export ABSTRACT_SOURCE
 # timing ECO on the routed database
 export ECO_SDC = $(TILE_SDC)
 export ECO_SETUP_MARGIN = 10
+ECO_INPUTS = $(TILE_FLOW)/stage_report.tcl $(COMMON_FLOW)/timing_report.tcl
 
 # own checks and views, run with all of the flow's variables
 include $(COMMON_FLOW)/eco.mk

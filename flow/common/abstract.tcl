@@ -12,7 +12,7 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 # The flow's mode times scan_en too, so every port gets its arcs. No drivers: write_timing_model
 # would fold the one on the clock port into every arc.
 set source $::env(ABSTRACT_SOURCE)
-set built [regexp {^[4-6]_} $source]
+set built [regexp {^[4-8]_} $source]
 if {$built} {
   # With the tree built, port budgets count from the registers' mean clock arrival.
   set ::clock_tree_built 1
@@ -22,9 +22,9 @@ set ::env(MODE) flow
 set ::env(TIMING_MODEL) $corner
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-if {[regexp {^6_} $source]} {
-  # The routed tile: its extracted parasitics, which the final report wrote.
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+if {[regexp {^[6-8]_} $source]} {
+  # The routed level: its extracted parasitics, which the final report wrote.
+  read_spef $::env(RESULTS_DIR)/$source.spef
 } elseif {[[ord::get_db_block] getRows] ne "" && [regexp {^[3-5]_} $source]} {
   estimate_parasitics -placement
 }

@@ -1,7 +1,7 @@
 # Estimated against extracted wire capacitance by main layer, and each stage's setup slack against
 # sign-off's, into REPORTS_DIR; fails on a miss of either
-CORRELATE_DB ?= $(RESULTS_DIR)/6_final.odb
-CORRELATE_SDC ?= $(RESULTS_DIR)/6_final.sdc
+CORRELATE_DB ?= $(LAYOUT).odb
+CORRELATE_SDC ?= $(LAYOUT).sdc
 CORRELATE_NETS ?= $(REPORTS_DIR)/correlate_nets.tsv
 export CORRELATE_DB CORRELATE_SDC CORRELATE_SPEF CORRELATE_NETS
 

@@ -5,7 +5,7 @@ source $::env(PLATFORM_TCL)
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(LAYOUT).odb
 set design $::env(DESIGN_NAME)
 set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_DIR)
@@ -20,7 +20,7 @@ if {$mode eq "func"} {
 # resolved constraints
 # The port budgets name the register nearest the routed tree's mean arrival, so the
 # constraints are read on the extracted database with the tree propagated.
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(LAYOUT).spef
 set ::clock_tree_built 1
 set ::env(MODE) $mode
 read_sdc $::env(SDC_FILE)

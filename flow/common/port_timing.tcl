@@ -7,8 +7,8 @@ source $::env(PLATFORM_TCL)
 foreach library $::env($libraries) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(LAYOUT).odb
+read_spef $::env(LAYOUT).spef
 
 # Same constraints as abstract.tcl, less the budgets, the uncertainty and the derates, which
 # write_timing_model leaves to the level above. The SDC is read before the tree is propagated, so

@@ -14,20 +14,20 @@ do-views:
 	done
 	rm -rf $(ABSTRACT_DIR)/new
 
-# Hand-off set of the routed level into HANDOFF_DIR: Liberty at each corner and the LEF from
-# abstract.tcl, then the netlists and the SDC of each mode, logs into HANDOFF_LOGS
+# Hand-off set of the level's layout (LAYOUT) into HANDOFF_DIR: Liberty at each corner and the LEF
+# from abstract.tcl, then the netlists and the SDC of each mode, logs into HANDOFF_LOGS
 .PHONY: do-handoff
 do-handoff:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	set -o pipefail; for corner in ss tt ff; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(HANDOFF_DIR) \
+	  ABSTRACT_CORNER=$$corner RESULTS_DIR=$(dir $(LAYOUT)) ABSTRACT_SOURCE=$(notdir $(LAYOUT)) ABSTRACT_DIR=$(HANDOFF_DIR) \
 	    $(OPENROAD_CMD) $(COMMON_FLOW)/abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(DESIGN_NAME)_liberty_$$corner.log || exit 1; \
 	done
 	set -o pipefail; for mode in func shift; do \
 	  HANDOFF_MODE=$$mode $(OPENROAD_CMD) $(COMMON_FLOW)/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(DESIGN_NAME)_$$mode.log || exit 1; \
 	done
 
-# Port timing of the routed level at each corner, for the hand-off check
+# Port timing of the level's layout at each corner, for the hand-off check
 .PHONY: do-port-timing
 do-port-timing:
 	mkdir -p $(HANDOFF_LOGS)
