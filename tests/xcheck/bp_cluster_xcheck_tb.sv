@@ -5,9 +5,13 @@
 `define RESET_CYCLES 4
 `endif
 
+`ifndef CHECK_CYCLES
+`define CHECK_CYCLES 400
+`endif
+
 module bp_cluster_xcheck_tb;
 
-  localparam int CHECK_CYCLES = 400;
+  localparam int CHECK_CYCLES = `CHECK_CYCLES;
   localparam int TILES = 8;
   localparam int TILE_BITS = 7;
   localparam int BITS = 3 + TILES * TILE_BITS;
