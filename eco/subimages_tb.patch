@@ -48,7 +48,7 @@
        default: begin
          if (pix_run == 0) begin
            pix_ready = !pix_ready;
-@@ -807,11 +820,91 @@
+@@ -807,10 +820,90 @@
    task automatic check_subimages();
      int earlier = subimages_done;
      logic [31:0] data;
@@ -125,23 +125,22 @@
 +    end
 +    fail($sformatf("%s: every read gave the count after the advance, up to a release %0d cycles late", name, ADVANCE_OFFSETS - 1));
 +    pix_mode = PIX_HIGH;
-   endtask
- 
++  endtask
++
 +`ifdef SUBIMAGES_PRESET
 +  // SUBIMAGES is preset by a deposit into the counter of the RTL, because counting
-+  // into bit 16 would take 65,536 subimages. Only this build reaches inside the
-+  // design, so it runs as a bench of its own and not on a netlist.
++  // into bit 16 would take 65,536 subimages. Only a build with SUBIMAGES_PRESET
++  // reaches inside the design, and it runs on the RTL alone (tests/subimages).
 +  task automatic preset_subimages(logic [31:0] value);
 +    @(negedge clk);
 +    dut.u_regs.subimages <= value;
 +    subimages_base = value - 32'(subimages_done);
 +    $display("SUBIMAGES preset to %08h by a deposit into dut.u_regs.subimages", value);
-+  endtask
+   endtask
 +`endif
-+
+ 
    task automatic wait_commit_done(int limit);
      logic [31:0] data;
-     longint start = cycle;
 @@ -832,6 +925,7 @@
        expected[tile].delete();
      order_broken = 1'b0;
@@ -150,6 +149,15 @@
      registers_reset();
      release_cycle = cycle;
      pixels_on = 1'b1;
+@@ -1274,7 +1368,7 @@
+   task automatic test_registers();
+     logic [31:0] data;
+     logic [11:0] unmapped [8] = '{12'h020, 12'h024, 12'h03C, 12'h100, 12'h404, 12'h808, 12'hC1C, 12'hFFC};
+-    watchdog_cycles = 30000;
++    watchdog_cycles = 80000;
+     power_on();
+ 
+     // a request in the first reg_clk cycle after reg_rst_n
 @@ -1316,7 +1410,7 @@
      reg_write(ADDR_ID, 32'h0);
      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -159,13 +167,34 @@
      check_read(ADDR_ID, ID_VALUE, "ID after a write");
      check_read(ADDR_START, 32'h0000_ABCD, "ANGLE_START after other writes");
      check_read(ADDR_STEP, 32'h0000_FFFF, "ANGLE_STEP after other writes");
-@@ -1377,7 +1471,55 @@
+@@ -1377,7 +1471,76 @@
      feed_left = TILES;
      wait_drained(8000);
      check_read(ADDR_SUBIMAGES, TILES, "SUBIMAGES after a batch");
 +
++    last_beats_queued();
 +    read_across_advance("SUBIMAGES read as it advances");
 +    check_subimages();
++  endtask
++
++  // With pix_ready low, the last seven or eight beats of a subimage queue in the
++  // port's and the spine's buffers, so the spine's entries hold beats that are not
++  // last when the last one arrives. Each such subimage must count once.
++  task automatic last_beats_queued();
++    for (int tile = 0; tile < TILES; tile++)
++      for (int queued = 7; queued <= 8; queued++) begin
++        count_tile = tile;
++        count_beats = BEATS_OUT - queued;
++        pix_mode = PIX_COUNT;
++        push_job(tile, random_range(0, CASE_SUBIMAGES - 1));
++        while (expected[tile].size() == 0 || expected[tile][0].beats < count_beats)
++          @(negedge clk);
++        wait_cycles(200);
++        pix_mode = PIX_HIGH;
++        wait_drained(3000);
++        check_read(ADDR_SUBIMAGES, subimages_base + 32'(subimages_done),
++                   $sformatf("SUBIMAGES after the last %0d beats of tile %0d queued", queued, tile));
++      end
 +  endtask
 +
 +`ifdef SUBIMAGES_PRESET
@@ -215,7 +244,7 @@
  
    // Two tiles loaded back to back backproject together at full rate, each
    // issuing a row's two view pairs in consecutive cycles. Every episode starts
-@@ -1601,6 +1743,9 @@
+@@ -1601,6 +1764,9 @@
        "core_reset": test_core_reset();
        "reg_reset": test_reg_reset();
        "both_resets": test_both_resets();
