@@ -191,6 +191,38 @@ first beat of that subimage must come at most 26 cycles after the first beat
 that follows the stall (:doc:`interface`, "Pixel output"). It comes after 26
 cycles, and after 1,331 cycles when the passes wait for pixel room.
 
+SUBIMAGES after the functional ECO. The ECO widens ``SUBIMAGES`` to 32 bits,
+and its bench is the released one with ``eco/subimages_tb.patch`` applied,
+run on the patched RTL of ``eco/bp_cluster_eco.json``. Every read of the
+register is then compared on all 32 bits. At the end of ``test=registers`` we
+read ``SUBIMAGES`` while the last beat of a subimage waits at the pixel port,
+and release that beat one cycle later for each new subimage. The request is
+raised so that the ``reg_clk`` edge that captures it falls in the middle of a
+``clk`` cycle, which keeps the core's access at the same edge from one
+subimage to the next. :doc:`interface` gives no rule for a read that meets the
+count's advance. The port takes the whole register at one ``clk`` edge, so
+each read must give the count from before the beat or from after it. The
+first read that gives the earlier count was taken in the cycle in which the
+count advanced. With the RTL as released this happens at a release two
+cycles after the capturing edge.
+
+Before that, ``test=registers`` holds ``pix_ready`` low until the last seven
+or eight beats of a subimage have queued in the port's and the spine's
+buffers, for each tile in turn, and then reads ``SUBIMAGES`` exactly. The
+spine's entries then hold beats that are not last when the last beat arrives,
+so an entry whose last bit follows the tile's ``px_last`` between beats counts
+the subimage twice.
+
+Counting into bit 16 takes 65,536 subimages, which is far beyond a bench run.
+``test=subimages`` therefore presets the counter by a deposit into
+``u_regs.subimages`` and says so in its output. It reads back presets with
+every bit at 1 and at 0 and counts on from them, then checks the carry from
+0x0000FFFF and the wrap from 0xFFFFFFFF to 0, each with the read across the
+advance above. It also checks the carry into bit 31 and that ``rst_n`` clears
+the upper half. Because it reaches inside the design, the test is compiled
+only with ``SUBIMAGES_PRESET``, which the sign-off bench leaves undefined.
+It runs on the RTL alone with ``make -f tests/checks.mk subimages-eco``.
+
 Running
 -------
 
@@ -334,6 +366,9 @@ changes.
    * - cluster default, 14 (function-2)
      - the register port's own last reset stage stuck at 1
      - caught by ``test=both_resets``, a write dropped in both resets
+   * - cluster default, 93 (release-2 and the ECO's first run)
+     - entry 1 of tile 3's spine buffer takes ``px_last`` in every cycle
+     - caught by the ECO bench's ``test=registers``, last beats queued
 
 Reason A. The issue counters of ``tile_agen`` are read by the issue logic only
 while ``running`` is high. ``running`` rises only with ``start``, and that
@@ -482,6 +517,22 @@ an unparsed line, a missing corner or session) fails as well.
      - ``tile-scan-inputs``
 
 ``make signoff`` also runs the four-state reset simulation (``make xcheck``).
+
+The functional ECO has three targets of its own in ``tests/checks.mk``, which
+``make signoff`` does not run. ``scan-shift-eco`` shifts through the ECO's
+database (``SCAN_ECO_ODB``, with its chain report ``SCAN_ECO_REPORT``) with
+the released tile under it. ``xcheck-eco`` runs the four-state reset
+simulation on the ECO's netlist (``XCHECK_ECO_NETLIST``) and the tile's final
+netlist, with the kit's cell models where the flow installs them and
+``sim/fakeram7_128x64.sv``. The kit installs Verilog models of its RVT cells
+only, so each netlist is read with every flavour suffix set to RVT, which has
+the same function. It checks the same 400 cycles after reset as the RTL run
+(``XCHECK_ECO_CYCLES``). On release-2's netlists Icarus took 27 s to build
+the cluster with its eight gate-level tiles and 66 s to simulate it. ``subimages-eco``
+runs the preset test of ``SUBIMAGES``. ``eco-faults`` shows each of the three
+failing on a bad input: one spine flop taken out of its chain in the netlist
+that the scan shift wrote, the netlist simulated without its resets, and the
+preset test on the released RTL, whose count has 16 bits.
 
 Flat timing links the tile's netlist under each of the eight instances, reads
 the tile's SPEF for each by instance path, and loads one corner per session. Note

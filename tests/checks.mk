@@ -163,3 +163,40 @@ drc-markers-faults:
 	DRC_REPORT=$(MARKER_CASES)/missing.rpt $(DRC_MARKERS) > $(FAULTS)/missing.log 2>&1; test $$? -eq 1
 	grep -q "no such file" $(FAULTS)/missing.log
 	@echo "the marker count failed on each bad report"
+
+# The functional ECO of the cluster, with the tiles as released: scan shift through its database,
+# a four-state reset simulation of its netlist, and the preset test of SUBIMAGES on its RTL
+ECO_WORK ?= $(CHECKS_ROOT)/build/bp_cluster_eco
+SCAN_ECO_ODB ?= $(ECO_WORK)/results/8_function_eco.odb
+SCAN_ECO_REPORT ?= $(ECO_WORK)/reports/scan_chains.txt
+XCHECK_ECO_NETLIST ?= $(ECO_WORK)/results/8_function_eco.v
+XCHECK_ECO_CYCLES ?= 400
+
+.PHONY: scan-shift-eco xcheck-eco subimages-eco eco-faults
+scan-shift-eco:
+	$(SCAN_SHIFT) --netlist $(SCAN_ECO_ODB) --netlist $(SCAN_TILE_ODB) --top bp_cluster \
+	  --report $(SCAN_ECO_REPORT) --tile-report $(SCAN_TILE_REPORT) --work $(CHECKS_WORK)/scan_eco
+
+xcheck-eco:
+	XCHECK_OUT=$(CHECKS_WORK)/xcheck_eco XCHECK_NETLISTS="$(XCHECK_ECO_NETLIST) $(FINAL_TILE_NETLIST)" \
+	  bash $(CHECKS_ROOT)/tests/xcheck/run.sh -DCHECK_CYCLES=$(XCHECK_ECO_CYCLES)
+
+subimages-eco:
+	bash $(CHECKS_ROOT)/tests/subimages/run.sh
+
+# Each must fail on a bad input: the netlist that scan-shift-eco wrote with one spine flop out of
+# its chain, the ECO's netlist simulated without its resets, and the preset test on the released
+# RTL, whose SUBIMAGES has 16 bits.
+written_netlist = $(CHECKS_WORK)/scan_eco/$(notdir $(patsubst %/results/,%,$(dir $(1))))_$(basename $(notdir $(1))).v
+
+eco-faults: scan-shift-eco
+	mkdir -p $(FAULTS)/eco
+	$(PYTHON) $(CHECKS_ROOT)/tests/scan_shift/bypass_flop.py $(call written_netlist,$(SCAN_ECO_ODB)) $(FAULTS)/eco/bypassed.v
+	$(call must_fail,$(SCAN_SHIFT) --netlist $(FAULTS)/eco/bypassed.v --netlist $(call written_netlist,$(SCAN_TILE_ODB)) \
+	  --top bp_cluster --report $(SCAN_ECO_REPORT) --tile-report $(SCAN_TILE_REPORT) --work $(FAULTS)/eco/scan_work,eco/scan,^FAIL  chain 3[2-7] )
+	test $$(grep -c "^PASS  chain" $(FAULTS)/eco/scan.log) -eq 37
+	$(call must_fail,XCHECK_OUT=$(FAULTS)/eco/xcheck_work XCHECK_NETLISTS="$(XCHECK_ECO_NETLIST) $(FINAL_TILE_NETLIST)" \
+	  bash $(CHECKS_ROOT)/tests/xcheck/run.sh -DRESET_CYCLES=0 -DCHECK_CYCLES=$(XCHECK_ECO_CYCLES),eco/xcheck,^FAIL .* is unknown from)
+	$(call must_fail,SUBIMAGES_OUT=$(FAULTS)/eco/subimages_work bash $(CHECKS_ROOT)/tests/subimages/run.sh \
+	  --rtl $(CHECKS_ROOT)/rtl,eco/subimages,SUBIMAGES carry from bit 15: read 00000000)
+	@echo "each ECO check failed on its bad input"
