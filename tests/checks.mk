@@ -168,10 +168,10 @@ drc-markers-faults:
 
 # The functional ECO of the cluster, with the tiles as released: scan shift through its database,
 # a four-state reset simulation of its netlist, and the preset test of SUBIMAGES on its RTL
-ECO_WORK ?= $(CHECKS_ROOT)/build/bp_cluster_eco
-SCAN_ECO_ODB ?= $(ECO_WORK)/results/8_function_eco.odb
-SCAN_ECO_REPORT ?= $(ECO_WORK)/reports/scan_chains.txt
-XCHECK_ECO_NETLIST ?= $(ECO_WORK)/results/8_function_eco.v
+FUNCTION_ECO_WORK ?= $(CHECKS_ROOT)/build/bp_cluster_eco
+SCAN_ECO_ODB ?= $(FUNCTION_ECO_WORK)/results/8_function_eco.odb
+SCAN_ECO_REPORT ?= $(FUNCTION_ECO_WORK)/reports/scan_chains.txt
+XCHECK_ECO_NETLIST ?= $(FUNCTION_ECO_WORK)/results/8_function_eco.v
 XCHECK_ECO_CYCLES ?= 400
 
 .PHONY: scan-shift-eco xcheck-eco subimages-eco eco-faults
