@@ -1,10 +1,10 @@
 # Timing ECO on the routed level. It reads the route's 6_final results in RESULTS_DIR and writes its
-# own into ECO_WORK/results as 7_timing_eco.*, which every later step reads (LAYOUT).
-ECO_WORK ?= $(WORK_HOME)/eco
-ECO_RESULTS = $(ECO_WORK)/results
-TIMING_ECO_LAYOUT = $(ECO_RESULTS)/7_timing_eco
+# own into TIMING_ECO_WORK/results as 7_timing_eco.*, which every later step reads (LAYOUT).
+TIMING_ECO_WORK ?= $(WORK_HOME)/eco
+TIMING_ECO_RESULTS = $(TIMING_ECO_WORK)/results
+TIMING_ECO_LAYOUT = $(TIMING_ECO_RESULTS)/7_timing_eco
 LAYOUT ?= $(TIMING_ECO_LAYOUT)
-ECO_REPORTS = $(ECO_WORK)/reports
+TIMING_ECO_REPORTS = $(TIMING_ECO_WORK)/reports
 export LAYOUT
 
 # The ECO is redone only when the content of what it reads changes: the route's results, the
@@ -20,28 +20,28 @@ do-timing-eco: do-timing-eco-stamp
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TIMING_ECO_LAYOUT).odb
 
 do-timing-eco-stamp:
-	@$(PYTHON_EXE) $(COMMON_FLOW)/stamp.py $(ECO_WORK)/stamp --file $(ECO_ROUTE) $(ECO_SCRIPTS) \
+	@$(PYTHON_EXE) $(COMMON_FLOW)/stamp.py $(TIMING_ECO_WORK)/stamp --file $(ECO_ROUTE) $(ECO_SCRIPTS) \
 	  --setting 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' 'ECO_MODE=$(ECO_MODE)' 'CORNERS=$(CORNERS)'
 
 # A level that needs no repair gets the route's results under the ECO's names. A repaired one gets
 # the stock final report and GDS in the ECO's folders first. The database is written last, so that
 # a stopped run leaves no complete-looking result.
-$(TIMING_ECO_LAYOUT).odb: $(ECO_WORK)/stamp
-	rm -rf $(ECO_RESULTS) $(ECO_WORK)/logs $(ECO_REPORTS) $(ECO_WORK)/objects
-	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs $(ECO_REPORTS) $(ECO_WORK)/objects
-	set -o pipefail; ECO_RESULTS=$(ECO_RESULTS) $(OPENROAD_CMD) $(COMMON_FLOW)/eco.tcl 2>&1 \
-	  | tee $(ECO_WORK)/logs/6_eco.log
-	if [ -f $(ECO_RESULTS)/unchanged ]; then \
-	  for name in $(ECO_NAMES); do cp $(RESULTS_DIR)/6_final.$$name $(ECO_RESULTS)/6_final.$$name || exit 1; done; \
-	  cp $(REPORTS_DIR)/6_* $(ECO_REPORTS)/ || exit 1; \
+$(TIMING_ECO_LAYOUT).odb: $(TIMING_ECO_WORK)/stamp
+	rm -rf $(TIMING_ECO_RESULTS) $(TIMING_ECO_WORK)/logs $(TIMING_ECO_REPORTS) $(TIMING_ECO_WORK)/objects
+	mkdir -p $(TIMING_ECO_RESULTS) $(TIMING_ECO_WORK)/logs $(TIMING_ECO_REPORTS) $(TIMING_ECO_WORK)/objects
+	set -o pipefail; ECO_RESULTS=$(TIMING_ECO_RESULTS) $(OPENROAD_CMD) $(COMMON_FLOW)/eco.tcl 2>&1 \
+	  | tee $(TIMING_ECO_WORK)/logs/6_eco.log
+	if [ -f $(TIMING_ECO_RESULTS)/unchanged ]; then \
+	  for name in $(ECO_NAMES); do cp $(RESULTS_DIR)/6_final.$$name $(TIMING_ECO_RESULTS)/6_final.$$name || exit 1; done; \
+	  cp $(REPORTS_DIR)/6_* $(TIMING_ECO_REPORTS)/ || exit 1; \
 	else \
-	  cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/ && \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RESULTS_DIR=$(ECO_RESULTS) \
-	    LOG_DIR=$(ECO_WORK)/logs REPORTS_DIR=$(ECO_REPORTS) OBJECTS_DIR=$(ECO_WORK)/objects do-6_report do-gds \
+	  cp $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/6_final.sdc $(TIMING_ECO_RESULTS)/ && \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RESULTS_DIR=$(TIMING_ECO_RESULTS) \
+	    LOG_DIR=$(TIMING_ECO_WORK)/logs REPORTS_DIR=$(TIMING_ECO_REPORTS) OBJECTS_DIR=$(TIMING_ECO_WORK)/objects do-6_report do-gds \
 	    || exit 1; \
 	fi
 	for name in $(filter-out odb,$(ECO_NAMES)) odb; do \
-	  mv $(ECO_RESULTS)/6_final.$$name $(TIMING_ECO_LAYOUT).$$name || exit 1; \
+	  mv $(TIMING_ECO_RESULTS)/6_final.$$name $(TIMING_ECO_LAYOUT).$$name || exit 1; \
 	done
 
 # The stock rule merges the GDS again on every call, because it depends on a phony target, and the
