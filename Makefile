@@ -48,24 +48,80 @@ include tests/correlate_faults.mk
 include flow/tech/fit.mk
 
 # everything CI runs
-ci: ci-function ci-flow
+# The function checks share no files with the tile's flow, so both run at once, as do the steps on
+# the placed tile. A step's output goes to build/ci/STEP.log and is printed when the step ends,
+# with its wall and CPU time (user+sys), which build/ci/steps.txt collects.
+CI_LOGS = build/ci
+CI_JOBS ?= 4
+# 7 cores for the function sign-off beside the tile's 8 (TILE_THREADS), and one for each of the
+# 6 timing runs (2 modes at 3 corners) of an early sign-off
+CI_FUNCTION_JOBS ?= 7
+CI_EARLY_JOBS ?= 6
+CI_STEP = step() { \
+	  name=$$1; shift; mkdir -p $(CI_LOGS); [ -f $(CI_LOGS)/start ] || date +%s > $(CI_LOGS)/start; \
+	  echo "ci: $$name started: $$*"; start=$$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )); \
+	  TIMEFORMAT="%R %U %S"; { time "$$@" > $(CI_LOGS)/$$name.log 2>&1; } 2> $(CI_LOGS)/$$name.time; code=$$?; \
+	  line=$$(awk -v name=$$name -v code=$$code -v start=$$start \
+	    '{ printf "%-17s exit %d  start %5d s  wall %5.0f s  cpu %5.0f s", name, code, start, $$1, $$2 + $$3 }' \
+	    $(CI_LOGS)/$$name.time); \
+	  echo "$$line" >> $(CI_LOGS)/steps.txt; \
+	  { cat $(CI_LOGS)/$$name.log; echo "ci: $$line"; } | flock $(CI_LOGS)/print.lock cat; \
+	  return $$code; \
+	}
 
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	date +%s > $(CI_LOGS)/start
+	@echo "ci: load at start $$(cut -d' ' -f1-3 /proc/loadavg)"
+	status=0; $(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow || status=$$?; \
+	echo "ci: load at end $$(cut -d' ' -f1-3 /proc/loadavg)"; \
+	echo "ci: steps, in order of start"; sort -n -k5 $(CI_LOGS)/steps.txt; \
+	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s in all"; \
+	exit $$status
+
+# function checks, one after another
 ci-function:
-	$(PYTHON) model/gen_cases.py --check
-	$(PYTHON) model/test_hbp.py
-	signoff run signoff/bp_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_tile
-	signoff run signoff/bp_cluster.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_cluster
-	bash tests/xcheck/run.sh
-	$(MAKE) -f tests/checks.mk lane-latency
+	@$(CI_STEP); \
+	step model-cases $(PYTHON) model/gen_cases.py --check && \
+	step model-tests $(PYTHON) model/test_hbp.py && \
+	step tile-function signoff run signoff/bp_tile.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_tile && \
+	step cluster-function signoff run signoff/bp_cluster.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_cluster && \
+	step xcheck bash tests/xcheck/run.sh
+	@$(CI_STEP); step lane-latency $(MAKE) -f tests/checks.mk lane-latency
 
-ci-flow:
-	$(MAKE) bp_tile-gpl-check
-	$(MAKE) bp_tile-check
-	$(MAKE) -f tests/checks.mk scan-shift
-	signoff run signoff/bp_tile.toml --early build/bp_tile/results/3_place.odb --out build/signoff/ci_tile_early
-	$(MAKE) bp_tile-views
-	$(MAKE) bp_cluster-synth
-	signoff run signoff/bp_cluster.toml --early build/bp_cluster/results/1_2_yosys.v --out build/signoff/ci_cluster_early
+# The tile's flow to detailed placement, then the steps on its results. The flow's own makes keep
+# -j1, so the stock flow runs one stage at a time as before. Steps that read this Makefile again
+# run one at a time, because each reading rewrites build/input_dates.json through one temporary
+# file. The checks after global placement read 2_floorplan and 3_3_place_gp, which later stages
+# leave alone, so they run last, beside the cluster's early sign-off.
+.PHONY: ci-tile-place ci-tile-views ci-scan-shift ci-tile-early ci-cluster-synth ci-cluster-early ci-tile-gpl
+ci-flow: ci-tile-place ci-tile-views ci-scan-shift ci-tile-early ci-cluster-synth ci-cluster-early ci-tile-gpl
+
+ci-tile-place:
+	@$(CI_STEP); step tile-place $(MAKE) -j1 bp_tile-check
+
+ci-scan-shift: ci-tile-place
+	@$(CI_STEP); step scan-shift $(MAKE) -f tests/checks.mk scan-shift
+
+ci-tile-early: ci-tile-place
+	@$(CI_STEP); step tile-early signoff run signoff/bp_tile.toml --early build/bp_tile/results/3_place.odb \
+	  -j $(CI_EARLY_JOBS) --out build/signoff/ci_tile_early
+
+ci-tile-views: ci-tile-place
+	@$(CI_STEP); step tile-views $(MAKE) -j1 bp_tile-views
+
+ci-cluster-synth: ci-tile-views
+	@$(CI_STEP); step cluster-synth $(MAKE) -j1 bp_cluster-synth
+
+ci-cluster-early: ci-cluster-synth
+	@$(CI_STEP); step cluster-early signoff run signoff/bp_cluster.toml --early build/bp_cluster/results/1_2_yosys.v \
+	  -j $(CI_EARLY_JOBS) --out build/signoff/ci_cluster_early
+
+ci-tile-gpl: ci-cluster-synth
+	@$(CI_STEP); step tile-gpl $(MAKE) -j1 bp_tile-gpl-check
 
 # Both levels from a clean checkout to GDS, the tile's views from its routed database, the
 # project's own checks, sign-off of the tile and then the cluster, and the checks that read
