@@ -74,7 +74,7 @@ ci:
 	mkdir -p $(CI_LOGS)
 	date +%s > $(CI_LOGS)/start
 	@echo "ci: load at start $$(cut -d' ' -f1-3 /proc/loadavg)"
-	status=0; $(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow || status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow || status=$$?; \
 	echo "ci: load at end $$(cut -d' ' -f1-3 /proc/loadavg)"; \
 	echo "ci: steps, in order of start"; sort -n -k5 $(CI_LOGS)/steps.txt; \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s in all"; \
