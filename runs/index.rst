@@ -394,6 +394,17 @@ logic, without SRAMs or tiles.
      - 0
      - tile 5,242, cluster 5,085
      - :doc:`release-2`
+   * - ci-time-1
+     - both
+     - 1256dfe, against 4f16a28
+     - ``make ci`` to the cluster's early sign-off, 948 s against 1,360 to 1,397 s on 4 cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-time-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
