@@ -151,6 +151,12 @@ logic, without SRAMs or tiles.
      - 68d14b2
      - global route (clock tree: -35.9, TNS -69.9, hold +7.7)
      - +15.7
+     - not read
+     - not read
+     - not read
+     - not routed
+     -
+     - :doc:`cluster-grt-1`
    * - cluster-eco-1
      - ``bp_cluster``
      - 93de887 (database)
@@ -195,7 +201,6 @@ logic, without SRAMs or tiles.
      - not routed
      - not read
      - :doc:`cluster-clock-1`
-     - :doc:`cluster-grt-1`
    * - cluster-rtl-1
      - ``bp_cluster``
      - 2e66193
@@ -405,6 +410,17 @@ logic, without SRAMs or tiles.
      -
      -
      - :doc:`eco-stage-1`
+   * - ci-time-1
+     - both
+     - 1256dfe, against 4f16a28
+     - ``make ci`` to the cluster's early sign-off, 948 s against 1,360 to 1,397 s on 4 cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ci-time-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
