@@ -366,12 +366,20 @@ Registers
      - ``SUBIMAGES``
      - RO
      - 0
-     - [15:0] subimages whose last pixel beat has left the cluster, wrapping
+     - [31:0] subimages whose last pixel beat has left the cluster, wrapping
+       from 0xFFFFFFFF to 0
 
 Reads of an unlisted address return 0, writes to it are ignored, and both are
 acknowledged. Writes to RO registers are ignored. The reset value of
 ``ANGLE_STEP`` (0x0400, 5.625 degrees) spreads the 32 views over a half turn,
 as 512 views a half turn leave after the front-end's four levels.
+
+``SUBIMAGES`` is read once at the end of an acquisition to confirm that every
+subimage left the cluster. At 64 subimages per slice it wraps after 67,108,864
+slices. The core copies all 32 bits in one cycle, so a read made while the
+count advances returns either the whole old count or the whole new one, never
+a mix. In release 1.1 the register had 16 bits and wrapped after 1,024 slices;
+it was widened by a functional ECO on the routed cluster (:doc:`eco`).
 
 Angle commit
 ~~~~~~~~~~~~

@@ -44,7 +44,8 @@ def main():
                     changed.append(key)
 
     args.record.parent.mkdir(parents=True, exist_ok=True)
-    temporary = args.record.with_suffix(".tmp")
+    # A temporary file of its own for each process, since make may read the makefiles in parallel.
+    temporary = args.record.with_suffix(f".{os.getpid()}.tmp")
     temporary.write_text(json.dumps(record, indent=0, sort_keys=True) + "\n")
     temporary.replace(args.record)
     if restored or changed:
