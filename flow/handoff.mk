@@ -15,6 +15,10 @@ TILE_VIEWS = $(HANDOFF)/bp_tile
 include $(HANDOFF_ROOT)/flow/bp_tile.mk
 include $(HANDOFF_ROOT)/flow/bp_cluster.mk
 
+# The cluster is handed off as its functional ECO left it, on the base of release 1.1.
+HANDOFF_CLUSTER_LAYOUT ?= $(HANDOFF_ROOT)/build/bp_cluster_eco/results/8_function_eco
+ECO_BASE_RELEASE ?= 59b3bca
+
 HANDOFF_SETTINGS = HANDOFF_LOGS=$(HANDOFF_LOGS)
 CHECK = $(PYTHON_KLAYOUT) $(HANDOFF_ROOT)/tests/check_handoff.py
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -29,12 +33,12 @@ handoff-views:
 	mkdir -p $(HANDOFF_LOGS)
 
 	$(TILE_ORFS) do-handoff HANDOFF_DIR=$(HANDOFF)/bp_tile LAYOUT=$(TILE_LAYOUT) $(HANDOFF_SETTINGS)
-	$(CLUSTER_ORFS) do-handoff HANDOFF_DIR=$(HANDOFF)/bp_cluster LAYOUT=$(CLUSTER_LAYOUT) $(HANDOFF_SETTINGS)
+	$(CLUSTER_ORFS) do-handoff HANDOFF_DIR=$(HANDOFF)/bp_cluster LAYOUT=$(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_SETTINGS)
 
 	$(PYTHON) $(HANDOFF_ROOT)/flow/common/lef_outline.py $(HANDOFF)/bp_cluster/bp_cluster.lef \
 	  --notch $$(cat $(HANDOFF_LOGS)/bp_cluster_notch.txt)
 
-	for pair in bp_tile:$(TILE_LAYOUT) bp_cluster:$(CLUSTER_LAYOUT); do \
+	for pair in bp_tile:$(TILE_LAYOUT) bp_cluster:$(HANDOFF_CLUSTER_LAYOUT); do \
 	  level=$${pair%%:*}; layout=$${pair#*:}; \
 	  cp $$layout.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	  for corner in ss tt ff; do \
@@ -45,11 +49,12 @@ handoff-views:
 
 	$(PYTHON) $(HANDOFF_ROOT)/flow/common/manifest.py $(HANDOFF) --root $(HANDOFF_ROOT) \
 	  --run bp_tile=$(TILE_RUN) --run bp_cluster=$(CLUSTER_RUN) \
-	  --source bp_tile=$(TILE_LAYOUT).odb --source bp_cluster=$(CLUSTER_LAYOUT).odb
+	  --source bp_tile=$(TILE_LAYOUT).odb --source bp_cluster=$(HANDOFF_CLUSTER_LAYOUT).odb \
+	  --eco bp_cluster=$(CLUSTER_LAYOUT).odb --eco-base-commit $(ECO_BASE_RELEASE)
 
 handoff-check:
 	$(TILE_ORFS) do-port-timing LAYOUT=$(TILE_LAYOUT) $(HANDOFF_SETTINGS)
-	$(CLUSTER_ORFS) do-port-timing TILE_VIEWS=$(HANDOFF)/bp_tile LAYOUT=$(CLUSTER_LAYOUT) $(HANDOFF_SETTINGS)
+	$(CLUSTER_ORFS) do-port-timing TILE_VIEWS=$(HANDOFF)/bp_tile LAYOUT=$(HANDOFF_CLUSTER_LAYOUT) $(HANDOFF_SETTINGS)
 	$(CHECK) $(HANDOFF) --timing $(HANDOFF_LOGS)
 
 # The check must fail on each of these bad views for the reason expected, with a failure that the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off set: commit, runs, sources, clock latency and a checksum of every file."""
+"""Manifest of the hand-off set: commit, runs, sources, ECOs, clock latency and a checksum of every file."""
 
 import argparse
 import hashlib
@@ -40,10 +40,15 @@ def main():
     parser.add_argument("--root", type=Path, required=True)
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN")
     parser.add_argument("--source", action="append", default=[], help="LEVEL=DATABASE")
+    parser.add_argument("--eco", action="append", default=[], help="LEVEL=BASE_DATABASE of a functional ECO")
+    parser.add_argument("--eco-base-commit", help="commit of the release that the ECO starts from")
     args = parser.parse_args()
 
     runs = dict(item.split("=", 1) for item in args.run)
     sources = dict(item.split("=", 1) for item in args.source)
+    ecos = dict(item.split("=", 1) for item in args.eco)
+    if ecos and not args.eco_base_commit:
+        sys.exit("manifest: an ECO needs --eco-base-commit")
     manifest = {
         "commit": git(args.root, "rev-parse", "HEAD"),
         "uncommitted_changes": bool(git(args.root, "status", "--porcelain", "--untracked-files=no")),
@@ -63,6 +68,15 @@ def main():
             "clock_tree_path_ps": latency,
             "files": files,
         }
+        if level in ecos:
+            base = Path(ecos[level])
+            patches = sorted((args.root / "eco").glob("*.patch"))
+            manifest["levels"][level]["eco"] = {
+                "base_release_commit": git(args.root, "rev-parse", args.eco_base_commit),
+                "eco_commit": manifest["commit"],
+                "base_database": {"path": str(base.relative_to(args.root)), "sha256": sha256(base)},
+                "patches": {str(path.relative_to(args.root)): sha256(path) for path in patches},
+            }
     (args.handoff / "manifest.json").write_text(json.dumps(manifest, indent=1) + "\n")
     print(f"manifest: {sum(len(level['files']) for level in manifest['levels'].values())} files at {manifest['commit'][:12]}")
 
