@@ -123,8 +123,10 @@ ci-cluster-early: ci-cluster-synth
 ci-tile-gpl: ci-cluster-synth
 	@$(CI_STEP); step tile-gpl $(MAKE) -j1 bp_tile-gpl-check
 
-# Both levels from a clean checkout to GDS, the tile's views from its layout, the project's own
-# checks, sign-off of the tile and then the cluster, and the checks that read sign-off's outputs.
+# Both levels from a clean checkout to GDS, the tile's views from its layout, the cluster's
+# functional ECO, the project's own checks, sign-off of the tile, the cluster and the cluster after
+# its ECO, and the checks that read sign-off's outputs. The sign-off runs go one after another,
+# since each renews its rows of runs/signoff.csv with --record.
 # Every check and each sign-off verdict is kept, so one failure leaves the rest running, and the
 # run fails if any of them failed. Each part's exit status and wall time go into
 # build/signoff_steps.txt.
@@ -143,11 +145,13 @@ signoff:
 	status=0; failed=""; $(SIGNOFF_STEP); \
 	part bp_tile-flow $(MAKE) bp_tile-final bp_tile-eco && \
 	part bp_tile-handoff-views $(MAKE) bp_tile-handoff-views && \
-	part bp_cluster-flow $(MAKE) bp_cluster-final bp_cluster-eco bp_cluster-views || exit 1; \
-	for check in $(LAYOUT_CHECKS); do part $$check $(MAKE) $$check; done; \
+	part bp_cluster-flow $(MAKE) bp_cluster-final bp_cluster-eco bp_cluster-views && \
+	part bp_cluster_eco $(MAKE) bp_cluster_eco || exit 1; \
+	for check in $(LAYOUT_CHECKS) $(ECO_LAYOUT_CHECKS); do part $$check $(MAKE) $$check; done; \
 	part signoff-bp_tile signoff run signoff/bp_tile.toml -j 8 $(SIGNOFF_RECORD); \
 	part signoff-bp_cluster signoff run signoff/bp_cluster.toml -j 8 $(SIGNOFF_RECORD); \
-	for check in $(SIGNOFF_CHECKS); do part $$check $(MAKE) $$check; done; \
+	part signoff-bp_cluster_eco signoff run signoff/bp_cluster_eco.toml -j 8 $(SIGNOFF_RECORD); \
+	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do part $$check $(MAKE) $$check; done; \
 	cat $(SIGNOFF_STEPS); \
 	echo "make signoff: failed:$${failed:- none}"; \
 	exit $$status
@@ -179,6 +183,7 @@ release-signoff:
 	status=0; $(RELEASE_STEP); \
 	step release-bp_tile signoff run signoff/bp_tile.toml --release -j 8; \
 	step release-bp_cluster signoff run signoff/bp_cluster.toml --release -j 8; \
+	step release-bp_cluster_eco signoff run signoff/bp_cluster_eco.toml --release -j 8; \
 	exit $$status
 
 # hand-off set of both levels from their routed databases, then its check

@@ -186,6 +186,28 @@ xcheck-eco:
 subimages-eco:
 	bash $(CHECKS_ROOT)/tests/subimages/run.sh
 
+# The cluster's own layout checks again on the functional ECO's layout, and on its sign-off
+ECO_LAYOUT_CHECKS = notch-eco vt-share-eco chain-length-eco clock-offset-eco bp_cluster_eco-clock-slew \
+  scan-shift-eco xcheck-eco subimages-eco
+ECO_SIGNOFF_CHECKS = ir-split-eco bp_cluster_eco-flat
+.PHONY: notch-eco vt-share-eco chain-length-eco clock-offset-eco ir-split-eco
+
+notch-eco:
+	$(PYTHON) $(CHECKS_ROOT)/tests/check_notch.py $(SCAN_ECO_ODB) --routed
+
+vt-share-eco:
+	$(PYTHON) $(CHECKS_ROOT)/tests/check_vt_share.py bp_cluster=$(SCAN_ECO_ODB)
+
+chain-length-eco:
+	$(PYTHON) $(CHECKS_ROOT)/tests/check_chain_length.py bp_tile=$(SCAN_TILE_REPORT) bp_cluster=$(SCAN_ECO_REPORT)
+
+clock-offset-eco:
+	$(PYTHON) $(CHECKS_ROOT)/tests/check_clock_offset.py $(FUNCTION_ECO_WORK)/reports/6_final_tile_clock_offset.rpt
+
+ir-split-eco:
+	$(PYTHON) $(CHECKS_ROOT)/tests/check_ir_split.py --tile $(SIGNOFF_OUT)/bp_tile/report.json \
+	  --cluster $(SIGNOFF_OUT)/bp_cluster_eco/report.json
+
 # Each must fail on a bad input: the netlist that scan-shift-eco wrote with one spine flop out of
 # its chain, the ECO's netlist simulated without its resets, and the preset test on the released
 # RTL, whose SUBIMAGES has 16 bits.
