@@ -25,7 +25,7 @@ SCAN_TILE_NETLIST = $(CHECKS_WORK)/scan_tile/$(notdir $(SCAN_TILE_WORK))_$(basen
 # on the built layouts (some from the flow makefiles), then those on sign-off's reports.
 LAYOUT_CHECKS = bp_tile-check bp_cluster-checks notch vt-share chain-length clock-offset bp_tile-clock-slew \
   bp_cluster-clock-slew lane-latency reset-copies \
-  scan-shift scan-shift-cluster tile-scan-inputs xcheck
+  scan-shift scan-shift-cluster tile-scan-inputs scan-enable-tree xcheck
 SIGNOFF_CHECKS = ir-split bp_tile-correlate bp_cluster-correlate bp_cluster-flat
 
 lane-latency:
@@ -70,6 +70,33 @@ clock-offset:
 FINAL_TILE_NETLIST ?= $(SCAN_TILE_WORK)/results/6_final.v
 tile-scan-inputs:
 	$(PYTHON) $(CHECKS_ROOT)/tests/check_tile_scan_inputs.py $(FINAL_TILE_NETLIST) --top bp_tile
+
+# scan enable tree of both routed levels, at SS and FF in shift mode, into each level's
+# reports/scan_enable_tree.rpt; the flow makefiles give TILE_ORFS and CLUSTER_ORFS, so these run
+# from the project Makefile
+.PHONY: scan-enable-tree scan-enable-tree-faults
+scan-enable-tree:
+	$(if $(TILE_ORFS),,$(error scan-enable-tree runs from the project Makefile))
+	status=0; \
+	$(TILE_ORFS) do-scan-enable-report || status=1; \
+	$(CLUSTER_ORFS) do-scan-enable-report || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the routed tile with a second buffer behind one leaf, and on
+# one with an SE pin taken off the tree.
+SCAN_ENABLE_FAULTS = $(CHECKS_WORK)/faults/scan_enable
+scan-enable-tree-faults:
+	$(if $(TILE_ORFS),,$(error scan-enable-tree-faults runs from the project Makefile))
+	rm -rf $(SCAN_ENABLE_FAULTS)
+	mkdir -p $(SCAN_ENABLE_FAULTS)
+	SCAN_ENABLE_FAULT_IN=$(FINAL_TILE_ODB) SCAN_ENABLE_FAULT_OUT=$(SCAN_ENABLE_FAULTS) \
+	  openroad -exit -no_splash -threads 1 $(CHECKS_ROOT)/tests/scan_enable_faults.tcl
+	$(call must_fail,$(TILE_ORFS) do-scan-enable-report SCAN_ENABLE_ODB=$(SCAN_ENABLE_FAULTS)/chain.odb \
+	  SCAN_ENABLE_SPEF=$(SCAN_TILE_WORK)/results/6_final.spef SCAN_ENABLE_REPORT=$(SCAN_ENABLE_FAULTS)/chain.rpt \
+	  LOG_DIR=$(SCAN_ENABLE_FAULTS)/chain,scan_enable/chain,^FAIL  ss shift: depth 4 over the stated 3)
+	$(call must_fail,$(TILE_ORFS) do-scan-enable-report SCAN_ENABLE_ODB=$(SCAN_ENABLE_FAULTS)/loose.odb \
+	  SCAN_ENABLE_SPEF=$(SCAN_TILE_WORK)/results/6_final.spef SCAN_ENABLE_REPORT=$(SCAN_ENABLE_FAULTS)/loose.rpt \
+	  LOG_DIR=$(SCAN_ENABLE_FAULTS)/loose,scan_enable/loose,^FAIL  ss shift: 1 of [0-9]* sinks are not on the tree)
 
 # on the whole sign-off runs of both levels
 SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff

@@ -69,6 +69,14 @@ export MAX_ROUTING_LAYER = M7
 
 # scan
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
+# The enable becomes a buffer tree once the sinks are placed, before repair_design, and stays
+# dont_touch from then on. The fan-out and cells are derived in the specification (Scan). The
+# port lies 246 um from the sinks' centroid, so a port buffer drives the root.
+export SCAN_ENABLE_PORT = scan_en
+export PRE_RESIZE_TCL = $(COMMON_FLOW)/scan_enable_tree.tcl
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+export SCAN_ENABLE_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.50
@@ -174,6 +182,10 @@ CLOCK_SLEW_SDC = $(CLUSTER_SDC)
 CLOCK_SLEW_TILE_SDC = $(PROJECT_ROOT)/constraints/bp_tile.sdc
 include $(COMMON_FLOW)/clock_slew.mk
 
+# scan enable tree of the routed level, in shift mode at SS and FF
+SCAN_ENABLE_SDC = $(CLUSTER_SDC)
+include $(COMMON_FLOW)/scan_enable.mk
+
 # flat timing across the hierarchy, from sign-off's outputs of both levels, one mode and corner a session
 TILE_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/bp_tile
 CLUSTER_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/bp_cluster
@@ -208,8 +220,9 @@ FLOORPLAN_INPUTS = $(addprefix $(CLUSTER_FLOW)/,outline.tcl floorplan.tcl pins.t
   $(TILE_VIEWS)/bp_tile.lef $(TILE_VIEWS)/bp_tile_ff.lib $(TECH_DIR)/tech.tcl $(TECH_DIR)/layer_rc.tcl
 FLOORPLAN_SETTINGS = CLUSTER_CORE_MARGIN TILE_MARGIN_UM CHANNEL_UM SPINE_UM MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS MODE SETUP_SLACK_MARGIN TILE_HOLD_DERATE
-PLACE_INPUTS = $(addprefix $(CLUSTER_FLOW)/,scan_stitch.tcl place_report.tcl)
-PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SLEW_MARGIN
+PLACE_INPUTS = $(addprefix $(CLUSTER_FLOW)/,scan_stitch.tcl place_report.tcl) $(COMMON_FLOW)/scan_enable_tree.tcl
+PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SLEW_MARGIN SCAN_ENABLE_PORT SCAN_ENABLE_FANOUT \
+  SCAN_ENABLE_BUFFER SCAN_ENABLE_PORT_BUFFER
 CTS_INPUTS = $(addprefix $(CLUSTER_FLOW)/,pre_cts.tcl post_cts.tcl tile_clock.tcl stage_report.tcl clock_arrivals.tcl \
   clock_latency.tcl port_buffers.tcl) \
   $(COMMON_FLOW)/timing_report.tcl $(COMMON_FLOW)/vt_cap.tcl $(COMMON_FLOW)/scan_reorder.tcl

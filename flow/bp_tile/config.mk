@@ -128,6 +128,11 @@ include $(COMMON_FLOW)/correlate.mk
 CLOCK_SLEW_SDC = $(TILE_SDC)
 CLOCK_SLEW_TILE_SDC = 
 include $(COMMON_FLOW)/clock_slew.mk
+
+# scan enable tree of the routed level, in shift mode at SS and FF
+SCAN_ENABLE_SDC = $(TILE_SDC)
+include $(COMMON_FLOW)/scan_enable.mk
+
 .PHONY: do-grid-check do-constraint-check
 do-grid-check:
 	$(OPENROAD_CMD) $(COMMON_FLOW)/grid_check.tcl 2>&1 | tee $(LOG_DIR)/2_grid_check.log

@@ -17,10 +17,13 @@ set port_net [$port getNet]
 # sinks by query
 # SE of every scan flop and clock gate, and the enable pin of every hardened block that has one.
 set sinks {}
+set gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[regexp {^(SDFH|ICG)} [$master getName]]} {
+  if {[regexp {^SDFH} [$master getName]]} {
     lappend sinks [$inst findITerm SE]
+  } elseif {[regexp {^ICG} [$master getName]]} {
+    lappend gates [$inst findITerm SE]
   } elseif {[$master isBlock] && [$master findMTerm $port_name] ne "NULL"} {
     lappend sinks [$inst findITerm $port_name]
   }
@@ -29,7 +32,7 @@ if {[llength $sinks] == 0} {
   error "scan_enable_tree: no scan flop, clock gate or block pin found"
 }
 set is_sink [dict create]
-foreach iterm $sinks {
+foreach iterm [concat $sinks $gates] {
   dict set is_sink $iterm 1
 }
 
@@ -60,10 +63,10 @@ while {[llength $pending] > 0} {
     }
   }
 }
-if {[llength $reached] != [llength $sinks]} {
-  error "scan_enable_tree: $port_name reaches [llength $reached] of [llength $sinks] sinks"
+if {[llength $reached] != [dict size $is_sink]} {
+  error "scan_enable_tree: $port_name reaches [llength $reached] of [dict size $is_sink] sinks"
 }
-foreach iterm $sinks {
+foreach iterm [dict keys $is_sink] {
   $iterm disconnect
 }
 foreach inst $old_buffers {
@@ -88,7 +91,7 @@ while {$fanout > 1 && pow($fanout - 1, $depth) >= $sink_count} {
 while {pow($fanout, $depth) < $sink_count} {
   incr fanout
 }
-puts "scan_enable_tree: $sink_count sinks, fan-out $fanout (at most $fanout_limit), depth $depth, $::env(SCAN_ENABLE_BUFFER)"
+puts "scan_enable_tree: $sink_count SE pins and [llength $gates] clock gates, fan-out $fanout (at most $fanout_limit), depth $depth, $::env(SCAN_ENABLE_BUFFER)"
 
 # Groups by recursive bisection across the wider side of their points, each {x y iterm}.
 proc bisect {points count} {
@@ -156,6 +159,22 @@ if {[llength $points] != 1} {
   error "scan_enable_tree: [llength $points] roots after $depth levels"
 }
 set root_input [lindex $points 0 2]
+
+# Clock gates hang on the root. A gate's clock pin sits ahead of the register tree, in the tile
+# 236 ps before the registers' mean arrival that the port budget counts from, and from a leaf
+# its test enable missed setup in the flow's mode by 61 ps after CTS.
+set root [lindex $tree_insts end]
+set root_net [[$root findITerm Y] getNet]
+foreach iterm $gates {
+  $iterm connect $root_net
+}
+set root_loads [expr {[llength $groups] > 0 ? [llength [lindex $groups 0]] + [llength $gates] : 0}]
+if {$root_loads > $fanout_limit} {
+  error "scan_enable_tree: the root drives $root_loads pins with the clock gates, over $fanout_limit"
+}
+if {[llength $gates]} {
+  puts "scan_enable_tree: [llength $gates] clock gates on the root, which drives $root_loads pins"
+}
 
 # root feed
 # With SCAN_ENABLE_PORT_BUFFER set, a buffer of that cell stands 3 um inside the pin and drives
