@@ -518,6 +518,56 @@ needs no hold buffer. In cluster-cts-1 this cut the leaf changes along chains
 32 to 36 from 3,660 to 672, and hold repair put 52 buffers on scan paths,
 against 520 when the same placement was repaired without the new order.
 
+``scan_en`` reaches its sinks through a buffer tree at each level. The sinks
+are found on the database: the SE pin of every scan flop, the test enable (SE)
+of every clock gate and, at the cluster, the ``scan_en`` pin of each tile.
+After global placement and before the first repair,
+``flow/common/scan_enable_tree.tcl`` takes out the buffers that the placer's
+repair had put on the net, groups the sinks by recursive bisection of their
+locations and places a buffer at the centroid of each group, level by level up
+to a single root. Every buffer drives at most F pins (``SCAN_ENABLE_FANOUT``),
+each level has the fewest buffers that F allows, and the root drives what is
+left. For N sinks the depth is therefore ceil(log_F N). The clock gates hang
+on the root. A gate's clock pin comes 236 ps before the registers' mean
+arrival, from which the tile's port budget counts, and from a leaf the tile's
+gate missed setup in the flow's own mode by 61 ps after CTS. The tree's cells
+and nets are ``dont_touch``, so later repair neither buffers nor resizes them,
+while detailed placement still moves the buffers to legal sites. The cluster
+marks the tree's nets again after the long nets move to M5 to M7 (Long
+wires), because that move rebuilds them. In release 1.1 the placer's repair
+had left the net as chains of buffers, 6 deep in the tile and 61 at the
+cluster, and the tile's SE arrivals spread over 276 ps at SS.
+
+Every net of the tree must stay under the 320 ps slew limit at SS (the kit's
+``max_transition``, since the SDC sets none on data pins), less the 20% that
+the flow's repairs keep, which gives 256 ps. A ``BUFx8`` (LVT) reaches 256 ps
+into 163 fF with a 100 ps input edge. We allow each net half of that as
+lumped load and leave the other half to the wire resistance that a lumped
+figure does not show.
+
+* In the tile the widest nets are the second level's, 32 buffer inputs
+  (26 fF) and 34 fF of wire after CTS, and the leaves carry 32 SE pins
+  (34 fF) and 5 fF of wire. The limit of 82 fF is reached at a fan-out of
+  about 40, so F is 32, which gives 3 levels for 6,127 sinks (192, 6 and 1
+  buffers). A depth of 2 would need 78 children on the root, about 200 fF
+  across the whole tile.
+* The cluster's sinks lie along the spine, 490 um long and 36 um high, so its
+  nets are bound by reach rather than load. A ``BUFx8`` drives about 150 um of
+  M5 within 250 ps (Long wires). With F = 16 the cluster has 4 levels for
+  7,134 sinks (446, 28, 2 and 1 buffers), and the root drives two buffers
+  about 122 um either side of the spine's centre. With F = 32 the root would
+  drive seven, the outermost about 210 um away. The port lies 246 um from the
+  root, so a ``BUFx12f`` 3 um inside the pin drives the root, as for the
+  other long port nets.
+
+``make scan-enable-tree`` reports each routed tree in shift mode at SS and FF
+with the sign-off constraints and the extracted parasitics, into
+``reports/scan_enable_tree.rpt`` of each level. Shift mode holds ``scan_en``
+at 1, so the report lifts that case analysis on the port alone and counts
+arrivals from a clock edge there. It fails when the tree is deeper than
+ceil(log_F N), when a sink is not on the tree, or when a pin of the tree is
+over its slew limit.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

@@ -74,7 +74,7 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
 # port lies 246 um from the sinks' centroid, so a port buffer drives the root.
 export SCAN_ENABLE_PORT = scan_en
 export PRE_RESIZE_TCL = $(COMMON_FLOW)/scan_enable_tree.tcl
-export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_FANOUT = 16
 export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export SCAN_ENABLE_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 

@@ -20,7 +20,9 @@ set corner $::env(SCAN_ENABLE_CORNER)
 set port_name $::env(SCAN_ENABLE_PORT)
 set fanout_limit $::env(SCAN_ENABLE_FANOUT)
 set ::report_file $::env(SCAN_ENABLE_REPORT)
-foreach name {SCAN_ENABLE_ODB SCAN_ENABLE_SPEF SCAN_ENABLE_SDC} {
+# SCAN_ENABLE_SPEF=placement judges an unrouted stage on the flow's own estimate.
+set estimated [expr {$::env(SCAN_ENABLE_SPEF) eq "placement"}]
+foreach name [expr {$estimated ? {SCAN_ENABLE_ODB SCAN_ENABLE_SDC} : {SCAN_ENABLE_ODB SCAN_ENABLE_SPEF SCAN_ENABLE_SDC}}] {
   if {![file readable $::env($name)]} {
     fail "$corner: $::env($name) is missing"
   }
@@ -35,7 +37,13 @@ set ::env(MODE) shift
 set ::clock_tree_built 1
 read_sdc $::env(SCAN_ENABLE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SCAN_ENABLE_SPEF)
+if {$estimated} {
+  source $::env(LAYER_PARASITICS_FILE)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SCAN_ENABLE_SPEF)
+}
 
 # Shift mode holds the enable at 1, which leaves the tree without arrivals. The case analysis is
 # lifted on the port alone, and its edge counts from the clock at the port.

@@ -76,22 +76,17 @@ foreach net $old_nets {
   odb::dbNet_destroy $net
 }
 
-# depth and fan-out
-# The depth is the least that SCAN_ENABLE_FANOUT allows, and every level then takes the same
-# fan-out, the least that reaches all sinks in that depth.
+# depth
+# Each level has the fewest buffers that SCAN_ENABLE_FANOUT allows, with the pins shared evenly
+# among them. The depth is then the least that the fan-out allows, and the root drives only what
+# is left, which keeps the top of the tree narrow.
 set sink_count [llength $sinks]
 set depth 1
 while {pow($fanout_limit, $depth) < $sink_count} {
   incr depth
 }
-set fanout [expr {int(ceil(pow($sink_count, 1.0 / $depth)))}]
-while {$fanout > 1 && pow($fanout - 1, $depth) >= $sink_count} {
-  incr fanout -1
-}
-while {pow($fanout, $depth) < $sink_count} {
-  incr fanout
-}
-puts "scan_enable_tree: $sink_count SE pins and [llength $gates] clock gates, fan-out $fanout (at most $fanout_limit), depth $depth, $::env(SCAN_ENABLE_BUFFER)"
+puts "scan_enable_tree: $sink_count SE pins and [llength $gates] clock gates, fan-out $fanout_limit, depth $depth,\
+  $::env(SCAN_ENABLE_BUFFER)"
 
 # Groups by recursive bisection across the wider side of their points, each {x y iterm}.
 proc bisect {points count} {
@@ -127,8 +122,11 @@ set points [lmap iterm $sinks {pin_point $iterm}]
 set tree_insts {}
 set tree_nets {}
 for {set level $depth} {$level >= 1} {incr level -1} {
-  set count [expr {([llength $points] + $fanout - 1) / $fanout}]
+  set count [expr {([llength $points] + $fanout_limit - 1) / $fanout_limit}]
   set groups [bisect $points $count]
+  while {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $fanout_limit} {
+    set groups [bisect $points [incr count]]
+  }
   set next {}
   set index 0
   foreach group $groups {
