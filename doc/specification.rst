@@ -532,9 +532,9 @@ on the root. A gate's clock pin comes 236 ps before the registers' mean
 arrival, from which the tile's port budget counts, and from a leaf the tile's
 gate missed setup in the flow's own mode by 61 ps after CTS. The tree's cells
 and nets are ``dont_touch``, so later repair neither buffers nor resizes them,
-while detailed placement still moves the buffers to legal sites. The cluster
-marks the tree's nets again after the long nets move to M5 to M7 (Long
-wires), because that move rebuilds them. In release 1.1 the placer's repair
+while detailed placement still moves the buffers to legal sites. The long
+nets' move to M5 to M7 at the cluster (Long wires) rebuilds the tree's longer
+nets and keeps the mark on them. In release 1.1 the placer's repair
 had left the net as chains of buffers, 6 deep in the tile and 61 at the
 cluster, and the tile's SE arrivals spread over 276 ps at SS.
 

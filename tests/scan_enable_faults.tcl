@@ -7,6 +7,8 @@ if {$leaf eq "NULL"} {
   error "scan_enable_faults: no leaf buffer scan_en_tree_3_0 in $::env(SCAN_ENABLE_FAULT_IN)"
 }
 set leaf_net [[$leaf findITerm Y] getNet]
+# The tree's nets are dont_touch, which odb enforces on every connection.
+$leaf_net setDoNotTouch 0
 set loads {}
 foreach iterm [$leaf_net getITerms] {
   if {[$iterm isInputSignal]} {

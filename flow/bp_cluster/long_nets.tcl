@@ -54,6 +54,10 @@ set_routing_layers -signal M5-$::env(MAX_ROUTING_LAYER)
 set names {}
 foreach net $long_nets {
   set name [$net getName]
+  # A dont_touch net (the scan enable tree) cannot be taken apart, so its mark is lifted for the
+  # rebuild and goes on the new net.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   set iterms [$net getITerms]
   foreach iterm $iterms {
     $iterm disconnect
@@ -63,6 +67,7 @@ foreach net $long_nets {
   foreach iterm $iterms {
     $iterm connect $net
   }
+  $net setDoNotTouch $kept
   lappend names $name
 }
 global_route -end_incremental

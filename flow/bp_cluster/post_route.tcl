@@ -1,9 +1,6 @@
 # Cluster after global routing: long nets, then tree and timing on global-route parasitics
 
 source $::env(CLUSTER_FLOW)/long_nets.tcl
-# The long nets are rebuilt under their own names without dont_touch, and the scan enable
-# tree's must keep it through the repair below.
-set_dont_touch [get_nets $::env(SCAN_ENABLE_PORT)_tree_*]
 
 # The stock repair at this stage ran before the port buffers and the long nets' move, so
 # timing is repaired once more on the new global route.
