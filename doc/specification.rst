@@ -568,6 +568,37 @@ arrivals from a clock edge there. It fails when the tree is deeper than
 ceil(log_F N), when a sink is not on the tree, or when a pin of the tree is
 over its slew limit.
 
+The routed trees in shift mode, with the release 1.1 databases read by the
+same report (its cluster with the new tile views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffers
+     - depth
+     - worst slew, SS / FF
+     - SE arrivals at SS
+     - spread, SS / FF
+   * - tile, release 1.1
+     - 186
+     - 6
+     - 259.1 / 276.0 ps
+     - 77.7 to 353.8 ps
+     - 276.1 / 222.2 ps
+   * - tile
+     - 199
+     - 3
+     - 137.2 / 92.9 ps
+     - 190.5 to 281.1 ps
+     - 90.6 / 75.2 ps
+   * - cluster, release 1.1
+     - 252
+     - 61
+     - 226.0 / 138.7 ps
+     - 58.9 to 7,210 ps
+     - 7,151 / 3,952 ps
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

@@ -104,6 +104,8 @@ while {[llength $pending] > 0} {
       set level [expr {[$inst getName] eq "port_buffer_$port_name" ? $depth : $depth + 1}]
       if {$level > $depth} {
         dict incr level_buffers $level
+      } else {
+        set port_buffer "[$inst getName] ([[$inst getMaster] getName])"
       }
       lappend tree_nets [$output getNet]
       lappend pending [list [$output getNet] $level]
@@ -163,6 +165,9 @@ lappend lines [format "%s shift, %s: %s from %s, %s" $corner [file tail $::env(S
   [file tail $::env(SCAN_ENABLE_SDC)] [file tail $::env(SCAN_ENABLE_SPEF)]]
 lappend lines [format "  sinks %d, fan-out at most %d, stated depth %d, depth %d, buffers %d" $sink_count \
   $fanout_limit $stated $depth [tcl::mathop::+ 0 {*}[dict values $level_buffers]]]
+if {[info exists port_buffer]} {
+  lappend lines "  port buffer $port_buffer, ahead of level 1"
+}
 foreach level [lsort -integer [dict keys $level_buffers]] {
   lappend lines [format "  level %d: %d buffers" $level [dict get $level_buffers $level]]
 }
