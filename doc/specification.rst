@@ -534,9 +534,9 @@ gate missed setup in the flow's own mode by 61 ps after CTS. The tree's cells
 and nets are ``dont_touch``, so later repair neither buffers nor resizes them,
 while detailed placement still moves the buffers to legal sites. The long
 nets' move to M5 to M7 at the cluster (Long wires) rebuilds the tree's longer
-nets and keeps the mark on them. In release 1.1 the placer's repair
-had left the net as chains of buffers, 6 deep in the tile and 61 at the
-cluster, and the tile's SE arrivals spread over 276 ps at SS.
+nets and keeps the mark on them. In release 1.1 the placer's repair had left
+the net as chains of buffers, 6 deep in the tile and 61 at the cluster, and
+the tile's SE arrivals spread over 276 ps at SS.
 
 Every net of the tree must stay under the 320 ps slew limit at SS (the kit's
 ``max_transition``, since the SDC sets none on data pins), less the 20% that
@@ -552,13 +552,13 @@ figure does not show.
   buffers). A depth of 2 would need 78 children on the root, about 200 fF
   across the whole tile.
 * The cluster's sinks lie along the spine, 490 um long and 36 um high, so its
-  nets are bound by reach rather than load. A ``BUFx8`` drives about 150 um of
-  M5 within 250 ps (Long wires). With F = 16 the cluster has 4 levels for
-  7,134 sinks (446, 28, 2 and 1 buffers), and the root drives two buffers
-  about 122 um either side of the spine's centre. With F = 32 the root would
-  drive seven, the outermost about 210 um away. The port lies 246 um from the
-  root, so a ``BUFx12f`` 3 um inside the pin drives the root, as for the
-  other long port nets.
+  nets are bound by reach rather than load. A ``BUFx6f`` drives 166 um of M5
+  within 250 ps (Long wires), and a ``BUFx8`` a little more. With F = 16 the
+  cluster has 4 levels for 7,134 sinks (446, 28, 2 and 1 buffers), and the
+  root drives two buffers about 122 um either side of the spine's centre.
+  With F = 32 the root would drive seven, the outermost about 210 um away.
+  The port lies 246 um from the root, so a ``BUFx12f`` 3 um inside the pin
+  drives the root, as for the other long port nets.
 
 ``make scan-enable-tree`` reports each routed tree in shift mode at SS and FF
 with the sign-off constraints and the extracted parasitics, into

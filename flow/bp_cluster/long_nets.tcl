@@ -54,18 +54,27 @@ set_routing_layers -signal M5-$::env(MAX_ROUTING_LAYER)
 set names {}
 foreach net $long_nets {
   set name [$net getName]
-  # A dont_touch net (the scan enable tree) cannot be taken apart, so its mark is lifted for the
-  # rebuild and goes on the new net.
+  # odb refuses to disconnect a dont_touch net or a pin of a dont_touch cell (the scan enable
+  # tree), so those marks are lifted for the rebuild and set again on the new net.
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   set iterms [$net getITerms]
+  set held {}
   foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
     $iterm disconnect
   }
   odb::dbNet_destroy $net
   set net [odb::dbNet_create $block $name]
   foreach iterm $iterms {
     $iterm connect $net
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
   }
   $net setDoNotTouch $kept
   lappend names $name
