@@ -598,6 +598,16 @@ same report (its cluster with the new tile views):
      - 226.0 / 138.7 ps
      - 58.9 to 7,210 ps
      - 7,151 / 3,952 ps
+   * - cluster
+     - 477 and the port buffer
+     - 4
+     - 298.8 / 283.8 ps
+     - 379.7 to 506.6 ps
+     - 126.9 / 116.1 ps
+
+The cluster's worst pin is the root's input, at the end of the 246 um trunk
+from the port buffer. It is under the limit but over the 256 ps aim, so the
+trunk is the first thing to shorten if the spine grows.
 
 Timing budgets
 ~~~~~~~~~~~~~~
