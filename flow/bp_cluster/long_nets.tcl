@@ -54,8 +54,18 @@ set_routing_layers -signal M5-$::env(MAX_ROUTING_LAYER)
 set names {}
 foreach net $long_nets {
   set name [$net getName]
+  # odb refuses to disconnect a dont_touch net or a pin of a dont_touch cell (the scan enable
+  # tree), so those marks are lifted for the rebuild and set again on the new net.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   set iterms [$net getITerms]
+  set held {}
   foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
     $iterm disconnect
   }
   odb::dbNet_destroy $net
@@ -63,6 +73,10 @@ foreach net $long_nets {
   foreach iterm $iterms {
     $iterm connect $net
   }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  $net setDoNotTouch $kept
   lappend names $name
 }
 global_route -end_incremental

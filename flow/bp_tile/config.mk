@@ -78,6 +78,11 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+# The enable becomes a buffer tree once the sinks are placed, before repair_design, and stays
+# dont_touch from then on. The fan-out and cell are derived in the specification (Scan).
+export PRE_RESIZE_TCL = $(COMMON_FLOW)/scan_enable_tree.tcl
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -124,6 +129,11 @@ include $(COMMON_FLOW)/correlate.mk
 CLOCK_SLEW_SDC = $(TILE_SDC)
 CLOCK_SLEW_TILE_SDC = 
 include $(COMMON_FLOW)/clock_slew.mk
+
+# scan enable tree of the routed level, in shift mode at SS and FF
+SCAN_ENABLE_SDC = $(TILE_SDC)
+include $(COMMON_FLOW)/scan_enable.mk
+
 .PHONY: do-grid-check do-constraint-check
 do-grid-check:
 	$(OPENROAD_CMD) $(COMMON_FLOW)/grid_check.tcl 2>&1 | tee $(LOG_DIR)/2_grid_check.log
@@ -148,9 +158,9 @@ FLOORPLAN_INPUTS = $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)
 FLOORPLAN_SETTINGS = TILE_UTILIZATION TILE_ASPECT TILE_CORE_MARGIN TILE_STRAP_PITCH TILE_STRAP_OFFSET \
   TILE_STRAP_PAIR TILE_M6_PITCH REMOVE_ABC_BUFFERS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CORNERS SLOW_LIB_FILES FAST_LIB_FILES MODE
-PLACE_INPUTS = $(COMMON_FLOW)/scan_stitch.tcl
+PLACE_INPUTS = $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_enable_tree.tcl
 PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT \
-  SCAN_PORT_BUFFER
+  SCAN_PORT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFER
 DETAIL_INPUTS = $(TILE_FLOW)/place_report.tcl $(COMMON_FLOW)/timing_report.tcl $(COMMON_FLOW)/vt_cap.tcl
 DETAIL_SETTINGS = TILE_SDC
 CTS_INPUTS = $(TILE_FLOW)/pre_cts.tcl $(TILE_FLOW)/post_cts.tcl $(TILE_FLOW)/stage_report.tcl \
