@@ -113,11 +113,16 @@ bp_cluster-correlate-stage:
 bp_cluster-clock-slew:
 	$(CLUSTER_ORFS) do-clock-slew
 
-# the clock slew check and flat timing again on the functional ECO's layout and sign-off
+# the clock slew check, the scan enable tree and flat timing again on the functional ECO's layout and
+# sign-off
 FUNCTION_ECO_LAYOUT = $(CLUSTER_ROOT)/build/bp_cluster_eco/results/8_function_eco
-.PHONY: bp_cluster_eco-clock-slew bp_cluster_eco-flat
+.PHONY: bp_cluster_eco-clock-slew bp_cluster_eco-scan-enable bp_cluster_eco-flat
 bp_cluster_eco-clock-slew:
 	$(CLUSTER_ORFS) do-clock-slew CLOCK_SLEW_LAYOUT=$(FUNCTION_ECO_LAYOUT) LOG_DIR=$(CLUSTER_ROOT)/build/bp_cluster_eco/logs
+
+bp_cluster_eco-scan-enable:
+	$(CLUSTER_ORFS) do-scan-enable-report LAYOUT=$(FUNCTION_ECO_LAYOUT) LOG_DIR=$(CLUSTER_ROOT)/build/bp_cluster_eco/logs \
+	  SCAN_ENABLE_REPORT=$(CLUSTER_ROOT)/build/bp_cluster_eco/reports/scan_enable_tree.rpt
 
 bp_cluster_eco-flat:
 	$(CLUSTER_ORFS) do-flat-timing CLUSTER_SIGNOFF=$(CLUSTER_ROOT)/build/signoff/bp_cluster_eco \

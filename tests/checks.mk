@@ -94,10 +94,10 @@ scan-enable-tree-faults:
 	SCAN_ENABLE_FAULT_IN=$(FINAL_TILE_ODB) SCAN_ENABLE_FAULT_OUT=$(SCAN_ENABLE_FAULTS) \
 	  openroad -exit -no_splash -threads 1 $(CHECKS_ROOT)/tests/scan_enable_faults.tcl
 	$(call must_fail,$(TILE_ORFS) do-scan-enable-report SCAN_ENABLE_ODB=$(SCAN_ENABLE_FAULTS)/chain.odb \
-	  SCAN_ENABLE_SPEF=$(SCAN_TILE_WORK)/results/6_final.spef SCAN_ENABLE_REPORT=$(SCAN_ENABLE_FAULTS)/chain.rpt \
+	  SCAN_ENABLE_SPEF=$(SCAN_TILE_WORK)/$(LAYOUT_NAME).spef SCAN_ENABLE_REPORT=$(SCAN_ENABLE_FAULTS)/chain.rpt \
 	  LOG_DIR=$(SCAN_ENABLE_FAULTS)/chain,scan_enable/chain,^FAIL  ss shift: depth 4 over the stated 3)
 	$(call must_fail,$(TILE_ORFS) do-scan-enable-report SCAN_ENABLE_ODB=$(SCAN_ENABLE_FAULTS)/loose.odb \
-	  SCAN_ENABLE_SPEF=$(SCAN_TILE_WORK)/results/6_final.spef SCAN_ENABLE_REPORT=$(SCAN_ENABLE_FAULTS)/loose.rpt \
+	  SCAN_ENABLE_SPEF=$(SCAN_TILE_WORK)/$(LAYOUT_NAME).spef SCAN_ENABLE_REPORT=$(SCAN_ENABLE_FAULTS)/loose.rpt \
 	  LOG_DIR=$(SCAN_ENABLE_FAULTS)/loose,scan_enable/loose,^FAIL  ss shift: 1 of [0-9]* sinks are not on the tree)
 
 # on the whole sign-off runs of both levels
@@ -215,7 +215,7 @@ subimages-eco:
 
 # The cluster's own layout checks again on the functional ECO's layout, and on its sign-off
 ECO_LAYOUT_CHECKS = notch-eco vt-share-eco chain-length-eco clock-offset-eco bp_cluster_eco-clock-slew \
-  scan-shift-eco xcheck-eco subimages-eco
+  bp_cluster_eco-scan-enable scan-shift-eco xcheck-eco subimages-eco
 ECO_SIGNOFF_CHECKS = ir-split-eco bp_cluster_eco-flat
 .PHONY: notch-eco vt-share-eco chain-length-eco clock-offset-eco ir-split-eco
 

@@ -1,7 +1,6 @@
-# Scan enable tree of a routed level: SCAN_ENABLE_SOURCE in RESULTS_DIR at SS and FF, in shift mode
-SCAN_ENABLE_SOURCE ?= 6_final
-SCAN_ENABLE_ODB ?= $(RESULTS_DIR)/$(SCAN_ENABLE_SOURCE).odb
-SCAN_ENABLE_SPEF ?= $(RESULTS_DIR)/$(SCAN_ENABLE_SOURCE).spef
+# Scan enable tree of a routed level: its layout at SS and FF, in shift mode
+SCAN_ENABLE_ODB ?= $(LAYOUT).odb
+SCAN_ENABLE_SPEF ?= $(LAYOUT).spef
 SCAN_ENABLE_REPORT ?= $(REPORTS_DIR)/scan_enable_tree.rpt
 .PHONY: do-scan-enable-report
 do-scan-enable-report:
