@@ -568,8 +568,8 @@ arrivals from a clock edge there. It fails when the tree is deeper than
 ceil(log_F N), when a sink is not on the tree, or when a pin of the tree is
 over its slew limit.
 
-The routed trees in shift mode, with the release 1.1 databases read by the
-same report (its cluster with the new tile views):
+The routed trees of run scan-enable-1 in shift mode, with the release 1.1
+databases read by the same report (its cluster with the new tile views):
 
 .. list-table::
    :header-rows: 1

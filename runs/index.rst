@@ -421,6 +421,17 @@ logic, without SRAMs or tiles.
      -
      -
      - :doc:`ci-time-1`
+   * - scan-enable-1
+     - both
+     - 51e4a6a, from placement on a copy of release-2's build
+     - GDS at both levels, no timing ECO or sign-off
+     - tile +92.7 (flow mode), cluster +7.0
+     - 0
+     - tile +3.0, cluster -1.2 (before its ECO)
+     - 0
+     - 0
+     -
+     - :doc:`scan-enable-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
