@@ -46,6 +46,7 @@ include flow/bp_cluster.mk
 include tests/checks.mk
 include tests/correlate_faults.mk
 include flow/tech/fit.mk
+include flow/eco.mk
 
 # everything CI runs
 ci: ci-function ci-flow
