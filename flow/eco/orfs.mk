@@ -1,0 +1,17 @@
+# Steps of the functional ECO that run inside the stock flow's Makefile, for its settings and tools
+
+ECO_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# cones into the base database, placement and incremental route
+.PHONY: do-function-eco
+do-function-eco:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	set -o pipefail; ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) ECO_RESULTS=$(RESULTS_DIR) ECO_REPORTS=$(REPORTS_DIR) \
+	  $(OPENROAD_CMD) $(ECO_SCRIPTS)/function_eco.tcl 2>&1 | tee $(LOG_DIR)/8_function_eco.log
+
+# worst slack and total negative slack of one database in one mode (TIMING_ODB, TIMING_SPEF, TIMING_STAGE)
+.PHONY: do-function-eco-timing
+do-function-eco-timing:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	set -o pipefail; TIMING_ODB=$(TIMING_ODB) TIMING_SDC=$(TIMING_SDC) TIMING_SPEF=$(TIMING_SPEF) \
+	  TIMING_STAGE=$(TIMING_STAGE) TIMING_FLOPS=$(TIMING_FLOPS) MODE=$(MODE) $(OPENROAD_CMD) $(ECO_SCRIPTS)/timing.tcl 2>&1 | tee $(LOG_DIR)/$(TIMING_STAGE)_$(MODE)_timing.log
