@@ -50,6 +50,8 @@ ECO_RESULTS = $(ECO_WORK)/results
 ECO_DIRS = WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_WORK)/logs \
   REPORTS_DIR=$(ECO_WORK)/reports OBJECTS_DIR=$(ECO_WORK)/objects
 ECO_STEP = $(ECO_ORFS) -f $(ECO_ROOT)/flow/eco/orfs.mk $(ECO_DIRS) SKIP_REPORT_METRICS=1
+# Pins that the router found without access point in earlier attempts, kept between runs
+ECO_ACCESS = $(ECO_WORK)/reports/8_function_eco_access.txt
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/8_function_eco.,odb sdc v spef def gds)
 
 .PHONY: bp_cluster_eco-compare bp_cluster_eco-apply bp_cluster_eco-final bp_cluster_eco-timing
@@ -79,7 +81,7 @@ $(ECO_STAMPS)/apply: FORCE_ECO
 	  $(ECO_TECH)/tech.mk --setting 'ECO_THREADS=$(ECO_THREADS)'
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/apply
-	$(ECO_STEP) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) do-function-eco
+	$(ECO_STEP) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) ECO_ACCESS=$(ECO_ACCESS) do-function-eco
 
 # final report, SPEF and GDS, as the timing ECO writes them
 bp_cluster_eco-final: bp_cluster_eco-apply
@@ -110,10 +112,10 @@ $(ECO_TIMING): $(ECO_STAMPS)/timing
 	grep -o '^eco_cell {[^}]*}' $(ECO_PATCH) | sed 's/^eco_cell {//; s/}$$//' | grep -v '^eco_' > $(ECO_WORK)/compare/new_flops.txt
 	for mode in func shift; do \
 	  flops=; if [ $$mode = func ]; then flops=$(ECO_WORK)/compare/new_flops.txt; fi; \
-	  $(ECO_STEP) MODE=$$mode TIMING_STAGE=base TIMING_ODB=$(ECO_BASE).odb TIMING_SDC=$(notdir $(ECO_BASE)).sdc \
+	  $(ECO_STEP) MODE=$$mode TIMING_STAGE=base TIMING_ODB=$(ECO_BASE).odb TIMING_SDC=$(ECO_ROOT)/constraints/bp_cluster.sdc \
 	    TIMING_SPEF=$(ECO_BASE).spef do-function-eco-timing || exit 1; \
 	  $(ECO_STEP) MODE=$$mode TIMING_STAGE=8_function_eco TIMING_ODB=$(ECO_RESULTS)/8_function_eco.odb \
-	    TIMING_SDC=8_function_eco.sdc TIMING_SPEF=$(ECO_RESULTS)/8_function_eco.spef \
+	    TIMING_SDC=$(ECO_ROOT)/constraints/bp_cluster.sdc TIMING_SPEF=$(ECO_RESULTS)/8_function_eco.spef \
 	    TIMING_FLOPS=$$flops do-function-eco-timing || exit 1; \
 	done
 	cat $(ECO_WORK)/reports/base_*_timing.rpt $(ECO_WORK)/reports/8_function_eco_*_timing.rpt | grep -h '^\(base\|8_function_eco\) ' > $@

@@ -530,7 +530,21 @@ close $channel
 puts [join $chain_lines \n]
 
 # incremental route
-set rerouted {}
+# Nets of pins that an earlier attempt found without access point are routed again too.
+if {[file exists $::env(ECO_ACCESS)]} {
+  set channel [open $::env(ECO_ACCESS)]
+  foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "function_eco: no instance for pin $name of $::env(ECO_ACCESS)"
+    }
+    touch [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    puts "function_eco: $name had no access point in an earlier attempt"
+  }
+  close $channel
+}
+set ::rerouted {}
 dict for {name net} $::touched {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
@@ -544,7 +558,30 @@ global_route -end_incremental
 
 set drc_report $::env(ECO_REPORTS)/8_function_eco_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+
+# A pin that the router finds without access point (DRT-1231) stops it, on a base net that the ECO
+# did not touch (u_regs.angle_step[4]/SE here). Such pins are kept in ECO_ACCESS, and the step is
+# run again with their nets' wires removed as well. A second detailed_route in the same session,
+# after the first had stopped, went from 218 to 5,942 violations in its first pass.
+proc route_with_access {drc_report} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins {}
+  foreach {text name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $name
+  }
+  if {[llength $pins]} {
+    set channel [open $::env(ECO_ACCESS) a]
+    puts $channel [join $pins \n]
+    close $channel
+  }
+  error "function_eco: detailed route stopped: $message"
+}
+route_with_access $drc_report
 
 # Markers left on nets: those nets' wires are removed and routed again, up to two rounds.
 proc marker_nets {report} {
@@ -566,7 +603,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
+  route_with_access $drc_report
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

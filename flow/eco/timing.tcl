@@ -1,13 +1,16 @@
-# Timing of TIMING_ODB on TIMING_SPEF in MODE, and clock arrivals of the ECO's flops (TIMING_FLOPS)
+# Timing of TIMING_ODB on TIMING_SPEF under TIMING_SDC in MODE, and clock arrivals of the ECO's flops (TIMING_FLOPS)
 
+# The mode's own constraints only, as sign-off reads them, and not the flow's SDC in the database
 source $::env(SCRIPTS_DIR)/load.tcl
-set results_dir $::env(RESULTS_DIR)
-set ::env(RESULTS_DIR) [file dirname $::env(TIMING_ODB)]
-load_design [file tail $::env(TIMING_ODB)] [file tail $::env(TIMING_SDC)]
-set ::env(RESULTS_DIR) $results_dir
-
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TIMING_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
+read_sdc $::env(TIMING_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(TIMING_SPEF)
 }
