@@ -81,16 +81,30 @@ reason = "byte addresses are word aligned, so bits 1:0 are ignored, and no writa
 [frozen]
 start = "$base.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# Cells that the ECO sweeps because nothing reads them once the new flops drive their loads
+# (build/bp_cluster_eco/reports/8_function_eco_cells.rpt lists them with masters and places).
+except = [
+  # ties of reg_rdata[24:26,28,29,31], now driven from the new reg_rdata flops
+  "_48382__3", "_48383__4", "_48384__5", "_48385__6", "_48386__7", "_48388__8",
+  # the old read multiplexer of rdata_hold[23:16] and [27], replaced by the one with SUBIMAGES[31:16]
+  "_46934_", "_46935_", "_46939_", "_46940_", "_46943_", "_46944_", "_46945_", "_46946_", "_46947_",
+  "_46948_", "_46949_", "_46950_", "_46951_", "_46952_", "_46953_", "_46954_", "_46955_", "_46956_",
+  # repeaters of a spine net whose only loads were in that old multiplexer
+  "place6195", "place6196", "place6197", "place6198", "place6199", "place6200", "place6201", "place6202",
+]
+reason = "the new flops take over reg_rdata[31:24] and the read data of bits 31:16, so the ties and the old read logic there are removed, and nothing else"
 
 # Bounds of the patch
 # New flops: SUBIMAGES[31:16] (16), rdata_hold[24:26,28:31] (7, bit 30 was merged with bit 27 in
 # the base) and reg_rdata[24:26,28:31] (7), 30 in all. The counter's upper half needs about three
 # gates a bit (sum, carry, reset), the SUBIMAGES term of the read multiplexer about two a bit over
 # bits 31:16, the hold multiplexer of each new rdata_hold and reg_rdata flop one, and each new
-# reg_rdata output an inverter from QN: 30 + 48 + 32 + 14 + 7 = 131 cells, bounded at 1.4 times
-# that. Removed are the six tie cells of reg_rdata[24:26,28,29,31] and the old read logic of the
-# nine changed rdata_hold bits (16 to 23 and 27), at most three gates a bit: 6 + 27 = 33, bounded
-# at 40. Rerouted are the new cells' nets (one output each, 131), the D nets and port nets they
+# reg_rdata output an inverter from QN: 30 + 48 + 32 + 14 + 7 = 131 cells, and one buffer for each
+# base net that feeds several of them (the address decodes and the counter's carry, about ten).
+# Bounded at 1.3 times 141, 184. Removed are the six ties of reg_rdata[24:26,28,29,31] and the old
+# read logic of the nine changed rdata_hold bits (16 to 23 and 27), two or three gates a bit, with
+# the repeaters of any net that fed only that logic: 6 + 27 and a few repeaters, bounded at 40.
+# Rerouted are the new cells' nets (one output each, about 141), the D nets and port nets they
 # replace (9 + 7), the clock leaves and scan enable nets of the new flops (at most 30 each, though
 # neighbours share them), the scan nets split by the insertions (30) and the input nets of removed
 # cells (at most 3 each, about 100): at most about 340, bounded at 400.
