@@ -46,6 +46,7 @@ include flow/bp_cluster.mk
 include tests/checks.mk
 include tests/correlate_faults.mk
 include flow/tech/fit.mk
+include flow/eco.mk
 
 # everything CI runs
 # The function checks share no files with the tile's flow, so both run at once, as do the steps on
