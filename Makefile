@@ -53,7 +53,7 @@ include flow/eco.mk
 # the placed tile. A step's output goes to build/ci/STEP.log and is printed when the step ends,
 # with its wall and CPU time (user+sys), which build/ci/steps.txt collects.
 CI_LOGS = build/ci
-CI_JOBS ?= 4
+CI_JOBS ?= 5
 # 7 cores for the function sign-off beside the tile's 8 (TILE_THREADS), and one for each of the
 # 6 timing runs (2 modes at 3 corners) of an early sign-off
 CI_FUNCTION_JOBS ?= 7
@@ -75,7 +75,7 @@ ci:
 	mkdir -p $(CI_LOGS)
 	date +%s > $(CI_LOGS)/start
 	@echo "ci: load at start $$(cut -d' ' -f1-3 /proc/loadavg)"
-	@status=0; $(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-flow || status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -j $(CI_JOBS) ci-function ci-eco ci-flow || status=$$?; \
 	echo "ci: load at end $$(cut -d' ' -f1-3 /proc/loadavg)"; \
 	echo "ci: steps, in order of start"; sort -n -k5 $(CI_LOGS)/steps.txt; \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s in all"; \
@@ -93,13 +93,25 @@ ci-function:
 	step xcheck bash tests/xcheck/run.sh
 	@$(CI_STEP); step lane-latency $(MAKE) -f tests/checks.mk lane-latency
 
+# function checks of the cluster after its functional ECO, on the patched copies of RTL and bench
+.PHONY: ci-eco ci-eco-source
+ci-eco-source:
+	@$(CI_STEP); step eco-source $(MAKE) -j1 bp_cluster_eco-source
+
+ci-eco: ci-eco-source
+	@$(CI_STEP); \
+	step eco-function signoff run signoff/bp_cluster_eco.toml --only lock,design,bench,coverage,mutants \
+	  -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_cluster_eco && \
+	step eco-subimages $(MAKE) -f tests/checks.mk subimages-eco
+
 # The tile's flow to detailed placement, then the steps on its results. The flow's own makes keep
-# -j1, so the stock flow runs one stage at a time as before. Steps that read this Makefile again
-# run one at a time, because each reading rewrites build/input_dates.json through one temporary
-# file. The checks after global placement read 2_floorplan and 3_3_place_gp, which later stages
-# leave alone, so they run last, beside the cluster's early sign-off.
-.PHONY: ci-tile-place ci-tile-views ci-scan-shift ci-tile-early ci-cluster-synth ci-cluster-early ci-tile-gpl
-ci-flow: ci-tile-place ci-tile-views ci-scan-shift ci-tile-early ci-cluster-synth ci-cluster-early ci-tile-gpl
+# -j1, so the stock flow runs one stage at a time as before. The checks after global placement read
+# 2_floorplan and 3_3_place_gp, which later stages leave alone, so they run last, beside the
+# cluster's early sign-off.
+.PHONY: ci-tile-place ci-tile-views ci-scan-shift ci-tile-early ci-cluster-synth ci-cluster-early ci-tile-gpl \
+  ci-eco-early
+ci-flow: ci-tile-place ci-tile-views ci-scan-shift ci-tile-early ci-cluster-synth ci-cluster-early ci-tile-gpl \
+  ci-eco-early
 
 ci-tile-place:
 	@$(CI_STEP); step tile-place $(MAKE) -j1 bp_tile-check
@@ -120,6 +132,12 @@ ci-cluster-synth: ci-tile-views
 ci-cluster-early: ci-cluster-synth
 	@$(CI_STEP); step cluster-early signoff run signoff/bp_cluster.toml --early build/bp_cluster/results/1_2_yosys.v \
 	  -j $(CI_EARLY_JOBS) --out build/signoff/ci_cluster_early
+
+# the patched cluster's synthesis and early sign-off, after the cluster's own
+ci-eco-early: ci-cluster-synth ci-eco-source
+	@$(CI_STEP); step eco-synth $(MAKE) -j1 bp_cluster_eco-synth && \
+	step eco-early signoff run signoff/bp_cluster_eco.toml --early build/bp_cluster_eco/synth/results/1_2_yosys.v \
+	  -j $(CI_EARLY_JOBS) --out build/signoff/ci_cluster_eco_early
 
 ci-tile-gpl: ci-cluster-synth
 	@$(CI_STEP); step tile-gpl $(MAKE) -j1 bp_tile-gpl-check

@@ -7,8 +7,8 @@ ECO_TECH ?= $(ECO_ROOT)/build/tech
 TILE_VIEWS ?= $(ECO_ROOT)/build/bp_tile/views
 ECO_THREADS ?= 4
 ECO_WORK ?= $(ECO_ROOT)/build/bp_cluster_eco
-# The routed cluster that the ECO starts from, as a path prefix of its .odb, .sdc, .spef and .v.
-ECO_BASE ?= $(ECO_ROOT)/build/bp_cluster/results/6_final
+# The routed cluster that the ECO starts from, after its timing ECO, as a path prefix of its files
+ECO_BASE ?= $(ECO_ROOT)/build/bp_cluster/eco/results/7_timing_eco
 ECO_BASE_FILES = $(addprefix $(ECO_BASE).,odb sdc spef v)
 
 ECO_RTL_PATCHES = $(sort $(wildcard $(ECO_ROOT)/eco/*_rtl.patch))
@@ -91,7 +91,7 @@ $(ECO_STAMPS)/final: FORCE_ECO
 	@$(PYTHON) $(ECO_ROOT)/flow/common/stamp.py $@ --file $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
 	  $(ECO_BASE).sdc $(ECO_SYNTH)/results/1_2_yosys.v \
 	  $(addprefix $(ECO_ROOT)/flow/bp_cluster/,pre_final.tcl supply_rc.tcl final_report.tcl stage_report.tcl) \
-	  $(ECO_ROOT)/build/bp_tile/results/6_final.gds
+	  $(ECO_ROOT)/build/bp_tile/eco/results/7_timing_eco.gds
 
 $(ECO_FINAL) &: $(ECO_STAMPS)/final
 	cp $(ECO_SYNTH)/results/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v

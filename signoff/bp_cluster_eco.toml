@@ -6,7 +6,7 @@ patience = 8
 tile_views = "build/bp_tile/views"
 results = "build/bp_cluster_eco/results"
 # the routed cluster that the ECO starts from (ECO_BASE in flow/eco.mk)
-base = "build/bp_cluster/results/6_final"
+base = "build/bp_cluster/eco/results/7_timing_eco"
 
 [files]
 synth = "build/bp_cluster_eco/synth/results/1_2_yosys.v"
@@ -20,7 +20,7 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "bp_tile"
 lef = "$tile_views/bp_tile.lef"
-gds = "build/bp_tile/results/6_final.gds"
+gds = "build/bp_tile/eco/results/7_timing_eco.gds"
 lib = { slow = "$tile_views/bp_tile_ss.lib", typical = "$tile_views/bp_tile_tt.lib", fast = "$tile_views/bp_tile_ff.lib" }
 
 [[mode]]
