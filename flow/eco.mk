@@ -55,7 +55,7 @@ ECO_ACCESS = $(ECO_WORK)/reports/8_function_eco_access.txt
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/8_function_eco.,odb sdc v spef def gds)
 
 .PHONY: bp_cluster_eco-compare bp_cluster_eco-apply bp_cluster_eco-final bp_cluster_eco-timing
-bp_cluster_eco: bp_cluster_eco-timing
+bp_cluster_eco: bp_cluster_eco-timing bp_cluster_eco-frozen
 
 # changed registers and ports, and their cones
 bp_cluster_eco-compare: bp_cluster_eco-synth
@@ -120,6 +120,14 @@ $(ECO_TIMING): $(ECO_STAMPS)/timing
 	done
 	cat $(ECO_WORK)/reports/base_*_timing.rpt $(ECO_WORK)/reports/8_function_eco_*_timing.rpt | grep -h '^\(base\|8_function_eco\) ' > $@
 	cat $@
+
+# The base cells that the sweep removed are the frozen check's exceptions. The list is renewed in
+# signoff/ when it changes, as --record renews runs/signoff.csv, and is committed with the run.
+.PHONY: bp_cluster_eco-frozen
+bp_cluster_eco-frozen: bp_cluster_eco-final
+	$(PYTHON) $(ECO_ROOT)/flow/eco/frozen_except.py $(ECO_WORK)/reports/8_function_eco_cells.rpt \
+	  --out $(ECO_ROOT)/signoff/bp_cluster_eco.frozen.toml \
+	  --reason "base cells left without a load once the new cones drive their registers and ports, removed by the ECO's sweep; the goal on cells_removed bounds them"
 
 .PHONY: FORCE_ECO
 FORCE_ECO:

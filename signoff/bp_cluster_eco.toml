@@ -1,4 +1,4 @@
-include = "signoff/bp_cluster_eco.limits.toml"
+include = ["signoff/bp_cluster_eco.limits.toml", "signoff/bp_cluster_eco.frozen.toml"]
 design = "eco/bp_cluster_eco.json"
 patience = 8
 
@@ -81,18 +81,8 @@ reason = "byte addresses are word aligned, so bits 1:0 are ignored, and no writa
 [frozen]
 start = "$base.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# Cells that the ECO sweeps because nothing reads them once the new flops drive their loads
-# (build/bp_cluster_eco/reports/8_function_eco_cells.rpt lists them with masters and places).
-except = [
-  # ties of reg_rdata[24:26,28,29,31], now driven from the new reg_rdata flops
-  "_48382__3", "_48383__4", "_48384__5", "_48385__6", "_48386__7", "_48388__8",
-  # the old read multiplexer of rdata_hold[23:16] and [27], replaced by the one with SUBIMAGES[31:16]
-  "_46934_", "_46935_", "_46939_", "_46940_", "_46943_", "_46944_", "_46945_", "_46946_", "_46947_",
-  "_46948_", "_46949_", "_46950_", "_46951_", "_46952_", "_46953_", "_46954_", "_46955_", "_46956_",
-  # repeaters of a spine net whose only loads were in that old multiplexer
-  "place6195", "place6196", "place6197", "place6198", "place6199", "place6200", "place6201", "place6202",
-]
-reason = "the new flops take over reg_rdata[31:24] and the read data of bits 31:16, so the ties and the old read logic there are removed, and nothing else"
+# The cells that the ECO's sweep removed stand in signoff/bp_cluster_eco.frozen.toml, which the ECO
+# writes.
 
 # Bounds of the patch
 # New flops: SUBIMAGES[31:16] (16), rdata_hold[24:26,28:31] (7, bit 30 was merged with bit 27 in
