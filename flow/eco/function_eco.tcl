@@ -257,6 +257,37 @@ while {[llength $pending]} {
 }
 puts "function_eco: [expr {[llength $removed] / 2}] base cells swept"
 
+# buffers on shared base nets
+# A base net that feeds more than one new cell drives them through one new buffer, so that its
+# base driver sees a single added load. Loaded directly, the address decode _25656_ went from 14 to
+# 30 loads on its OR3x1, and setup missed by 263 ps at SS with a 612 ps slew.
+set shared {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $new_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    dict lappend shared [$net getName] $iterm
+  }
+}
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+dict for {name iterms} $shared {
+  if {[llength $iterms] < 2} continue
+  set net [$block findNet $name]
+  set buffered [odb::dbNet_create $block "eco_buffered_[$net getId]"]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_buffer_[$net getId]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend added $buffer
+  set ::is_added([$buffer getName]) 1
+  touch $buffered
+}
+puts "function_eco: [expr {[llength $added] - [llength $new_cells]}] buffers on shared base nets and ports"
+
 # first places
 # Each new cell goes to the centroid of the nets it joins, each net at the centroid of its other
 # pins; cells that join only new cells follow them over a few passes. Clock, scan enable and scan
