@@ -16,16 +16,16 @@ bp_cluster,timed_endpoints,31681
 bp_cluster,wire_length_um,349536
 bp_tile,bench_lanes,4
 bp_tile,bench_subimage_cycles,1819
-bp_tile,cell_area_um2,5241.92
+bp_tile,cell_area_um2,5253.77
 bp_tile,core_area_um2,14748
 bp_tile,die_area_um2,14883.7
 bp_tile,excepted_endpoints,0
 bp_tile,exceptions,2
-bp_tile,hold_slack_ns,0.004048
+bp_tile,hold_slack_ns,0.003007
 bp_tile,period_ns,0.943
-bp_tile,power_mw,61.9876
-bp_tile,setup_slack_ns,0.258462
+bp_tile,power_mw,61.9683
+bp_tile,setup_slack_ns,0.184562
 bp_tile,subimage_cycles_over_work,-356
 bp_tile,synth_cells,33857
 bp_tile,timed_endpoints,25840
-bp_tile,wire_length_um,216597
+bp_tile,wire_length_um,216975

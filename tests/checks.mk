@@ -238,7 +238,7 @@ ir-split-eco:
 # Each must fail on a bad input: the netlist that scan-shift-eco wrote with one spine flop out of
 # its chain, the ECO's netlist simulated without its resets, and the preset test on the released
 # RTL, whose SUBIMAGES has 16 bits.
-written_netlist = $(CHECKS_WORK)/scan_eco/$(notdir $(patsubst %/results/,%,$(dir $(1))))_$(basename $(notdir $(1))).v
+written_netlist = $(CHECKS_WORK)/scan_eco/$(notdir $(patsubst %/eco,%,$(patsubst %/results/,%,$(dir $(1)))))_$(basename $(notdir $(1))).v
 
 eco-faults: scan-shift-eco
 	mkdir -p $(FAULTS)/eco

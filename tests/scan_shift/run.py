@@ -42,6 +42,9 @@ def write_netlist(database, work):
     folder, name = os.path.split(os.path.splitext(database)[0])
     if os.path.basename(folder) == "results":
         folder = os.path.dirname(folder)
+    # a timing ECO's results lie one folder deeper, in the level's eco/
+    if os.path.basename(folder) == "eco":
+        folder = os.path.dirname(folder)
     stem = f"{os.path.basename(folder)}_{name}"
     netlist = os.path.join(work, f"{stem}.v")
     script = os.path.join(work, f"{stem}.tcl")
