@@ -1,0 +1,130 @@
+Functional ECO
+==============
+
+After release 1.1 the block is frozen: ``rtl/`` equals the released RTL, and
+the scripts still rebuild the released database from it. A functional change
+asked for after that is made as an ECO on the routed cluster, so that the
+tiles, the floorplan, the clock tree and nearly every wire stay as signed off.
+The first such change widens ``SUBIMAGES`` from 16 to 32 bits
+(:doc:`interface`, "Registers"). This page describes how it is made, so that
+the next change can follow the same steps.
+
+What the ECO starts from
+------------------------
+
+The base is the cluster as ``make`` builds it from the frozen RTL and scripts,
+through its timing ECO: ``build/bp_cluster/eco/results/7_timing_eco.*``. The
+change itself is a pair of patches in ``eco/``:
+
+* ``*_rtl.patch`` against ``rtl/``, the design change;
+* ``*_tb.patch`` against ``tb/``, the testbench change that checks it.
+
+``make bp_cluster_eco`` applies both to copies in
+``build/bp_cluster_eco/src/`` and runs every step below. Each step sits behind
+a content stamp, so a second call does nothing unless a patch, a script or
+the base has changed.
+
+Steps
+-----
+
+1. **Synthesis.** The patched RTL is synthesized with the cluster's own
+   settings (``flow/bp_cluster/config.mk``, only ``VERILOG_FILES`` pointing at
+   the copies). Its netlist is the reference that sign-off proves the result
+   against.
+2. **Comparison.** ``flow/eco/cone_match.py`` reads the base's routed netlist
+   and the patched netlist with the cells' Liberty functions. Register names
+   match between the two; gate and net names don't. Both netlists are
+   simulated on the same random words at the ports and register outputs, and
+   a register is new when the base lacks it and changed when the signature of
+   its D input differs. An output port counts like a register. Each changed
+   cone is walked back from its register or port and stops at any net whose
+   signature a base net shares, so shared logic such as the address decode is
+   taken from the base rather than copied. The matcher is only a heuristic.
+   Sign-off's equivalence check of the final netlist against the patched
+   netlist is the proof.
+3. **Edit.** ``flow/eco/function_eco.tcl`` copies the new cones into the
+   routed database, moves each changed register's D pin and each changed
+   port's driver to its new cone, and sweeps every base gate left without a
+   load, in turn. New flops are scan flops, clocked from the clock leaf of the
+   nearest base flop on the same clock port and enabled from its scan enable
+   net. They are inserted into the chain of their clock that passes nearest,
+   after the chain's nearest flop, and the chain report is written again in
+   the placement log's form (``reports/scan_chains.txt``).
+4. **Placement.** Fillers and decaps are removed, every base cell is locked,
+   and each new cell starts at the centroid of the nets it joins and is
+   legalized into free sites. No base cell moves.
+5. **Route.** Only the nets whose pins changed lose their wires, and global
+   and detailed routing run incrementally. A pin that the router finds
+   without access point on an untouched net (DRT-1231) is recorded and its
+   net rerouted in a second attempt. The route must end with no marker. Fill
+   and the supply connections follow.
+6. **Reports.** The stock final report, SPEF and GDS are written as
+   ``build/bp_cluster_eco/results/8_function_eco.*``. The new cells with
+   their places, the swept cells, the rerouted nets, the clock arrival of
+   each new flop against its neighbours and the timing of the base and the
+   result in both modes are in ``build/bp_cluster_eco/reports/``.
+
+Sign-off
+--------
+
+``signoff/bp_cluster_eco.toml`` includes ``bp_cluster_eco.limits.toml``, which
+holds the same limits as ``bp_cluster``. It reads the ECO's layout, takes the
+patched netlist as ``files.synth`` and the patched design description
+(``eco/bp_cluster_eco.json``) for the bench, coverage and mutants, and uses
+the tile's views and GDS exactly as ``bp_cluster`` does. The allowance for
+constant ``reg_rdata[31:24]`` bits is gone, since they now carry
+``SUBIMAGES``. Its ``[frozen]`` table starts from the base database and keeps
+ports, pins, pin order, outline and placement.
+
+Its goals bound the change, derived from the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_moved``
+     - 0
+     - the base is locked
+   * - ``cells_added``
+     - 30 to 184
+     - 30 new flops (``SUBIMAGES[31:16]``, and ``rdata_hold`` and
+       ``reg_rdata`` bits 24 to 26 and 28 to 31), about three gates a bit for
+       the counter's upper half (48), two a bit for the read multiplexer over
+       bits 31:16 (32), one hold multiplexer for each new ``rdata_hold`` and
+       ``reg_rdata`` flop (14) and one inverter at each new ``reg_rdata``
+       output (7), 131 in all, times 1.4
+   * - ``cells_removed``
+     - 40
+     - the six tie cells of the constant ``reg_rdata`` bits, and at most three
+       gates a bit of the old read logic of the nine changed ``rdata_hold``
+       bits, 33 in all
+   * - ``nets_rerouted``
+     - 400
+     - the new cells' outputs (131), the D and port nets they replace (16), the
+       clock and scan enable nets of the new flops (at most 60), the scan nets
+       split by the insertions (30) and the inputs of removed cells (about
+       100), about 340 in all
+
+Bit 30 of ``rdata_hold`` and ``reg_rdata`` counts as new although ``ID`` sets
+it, because synthesis of the base merged it with bit 27, which holds the same
+value.
+
+Checks
+------
+
+The patched testbench checks all 32 bits of ``SUBIMAGES`` through the
+register port, and a read swept across the cycle in which the count advances.
+The carry from bit 15 into bit 16 and the wrap at 2^32 can't be reached
+through the ports in a simulation, so ``make -f tests/checks.mk
+subimages-eco`` presets the counter by a deposit into the patched RTL's
+register and checks both from there. Sign-off's bench, coverage and mutants
+run on the patched design at the bars of ``bp_cluster``. Our own layout checks
+run again on the ECO's layout (``ECO_LAYOUT_CHECKS`` in ``tests/checks.mk``):
+scan shift through every chain of its database, the four-state reset
+simulation of its netlist, notch, SLVT share, chain length, clock offset and
+clock slew, and flat timing and the IR split on its sign-off run.
+
+The ECO's own run record gives the figures of the change (see :doc:`runs
+<../runs/index>`).
