@@ -51,6 +51,8 @@ def all_slvt(block):
         name = inst.getMaster().getName()
         twin = db.findMaster(name[:-2] + "_SL") if name.endswith("_L") else None
         if twin:
+            # the scan enable tree's buffers are dont_touch, which odb enforces on a swap
+            inst.setDoNotTouch(False)
             inst.swapMaster(twin)
             swapped += 1
     return f"{swapped} LVT instances swapped to SLVT"

@@ -401,7 +401,11 @@ foreach entry $new_flops {
   set neighbour [nearest [dict get $flops_by_clock $clock] $::place($inst)]
   foreach pin {CLK SE} {
     set net [[$neighbour findITerm $pin] getNet]
+    # The scan enable tree's nets are dont_touch, which odb enforces on connect too.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm $pin] connect $net
+    $net setDoNotTouch $held
     touch $net
   }
   dict set neighbours [$inst getName] [$neighbour getName]
