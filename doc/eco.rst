@@ -126,5 +126,17 @@ scan shift through every chain of its database, the four-state reset
 simulation of its netlist, notch, SLVT share, chain length, clock offset and
 clock slew, and flat timing and the IR split on its sign-off run.
 
-The ECO's own run record gives the figures of the change (see :doc:`runs
-<../runs/index>`).
+Timing
+------
+
+The new cones are placed where their loads are, but some of their inputs
+come from base nets far along the spine. In integration-1 one copied gate of
+the read multiplexer saw 915 ps of slew at its input, and func setup at SS
+missed by 67.9 ps on one endpoint where the base had +7.2 ps. The ECO has no
+timing repair of its own cells yet, and the miss stands in
+``signoff/pending``. The repair must size, swap and buffer only the ECO's
+cells and nets, with every base cell and untouched base net kept, and then
+route those nets again. A first attempt reached +7.3 ps on estimates, but its
+detailed route in the same session diverged, so it is not in the flow.
+
+The figures of the first ECO are in the run record integration-1.

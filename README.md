@@ -10,33 +10,47 @@ OpenROAD-flow-scripts and our own Tcl and Python hooks.
 
 <img src="runs/pictures/bp_cluster_final.png" alt="bp_cluster after routing" width="480">
 
-**Release 1.1 (commit 59b3bca, run release-2): both levels are signed off.**
-release-2 built both levels from an empty build in a clean clone of commit
-2477c47 with one uninterrupted `make release-build`: `make signoff` gave
-SIGNOFF PASS for `bp_tile` (28 checks) and for `bp_cluster` (29 checks), and
-`make handoff` built and checked every hand-off view. `signoff run --release`
-on the release commit then gave SIGNOFF PASS for both levels
-(`runs/release-2.rst`). Two of the project's own checks failed inside that
-`make signoff`, as listed below: the clock slew check of the cluster, on its
-own parser (fixed in abb0f34 and passing on the same layout), and the two
-correlation checks, which stay open. Release 1.0 (commit efb47e6, run
-release-1) signed off the tile only. The RTL was frozen at commit 8d98d8f,
-and changed after it only as the specification's "RTL freeze" section
-lists, each change with its reason.
+**Release 1.1 (commit 59b3bca, run release-2) is the current release: both
+levels are signed off.** release-2 built both levels from an empty build in a
+clean clone of commit 2477c47 with one uninterrupted `make release-build`, and
+`signoff run --release` on the release commit gave SIGNOFF PASS for `bp_tile`
+and `bp_cluster` (`runs/release-2.rst`). Release 1.0 (commit efb47e6, run
+release-1) signed off the tile only.
+
+Since release 1.1 the block has taken a functional ECO and three flow fixes,
+toward release 1.2, which has not been made yet:
+
+- `SUBIMAGES` is widened from 16 to 32 bits by a functional ECO on the routed
+  cluster (`doc/eco.rst`). The RTL in `rtl/` stays as released; the change is
+  a patch in `eco/` that `make bp_cluster_eco` applies to a copy, and its
+  result is signed off as `bp_cluster_eco` (`signoff/bp_cluster_eco.toml`).
+  The tiles are not touched.
+- The timing ECO reads the route's results and writes its own
+  (`eco/results/7_timing_eco.*`), and is redone only when what it reads
+  changes (`runs/eco-stage-1.rst`).
+- `scan_en` is a buffer tree at both levels, 3 levels in the tile and 4 at
+  the cluster (`runs/scan-enable-1.rst`).
+- CI runs its independent steps in parallel (`runs/ci-time-1.rst`).
+
+The figures of the current design come from integration-1
+(`runs/integration-1.rst`), which ran these stages in a build seeded from
+scan-enable-1's routed levels, not from an empty build. The release run of
+1.2, one `make release-build` from an empty build, is the next step.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`, each with its commit.
-release-2 is the release run (`runs/release-2.rst`); the tile's figures
-equal closure-1's and release-1's.
+release-2 is the release run of 1.1 (`runs/release-2.rst`). integration-1
+(`runs/integration-1.rst`) gives the current design's figures where it ran;
+the last rows are the functional ECO's.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | tile PASS (28 checks), cluster PASS (29 checks); PASS at the release bars | release-2 |
 | worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-2 |
 | worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-2 |
-| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3) | release-2 |
-| worst hold slack, `bp_cluster`, FF, extracted | 0 | +6.0 ps | release-2 |
+| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3); +7.2 ps with the `scan_en` tree | release-2, integration-1 |
+| worst hold slack, `bp_cluster`, FF, extracted | 0 | +6.0 ps; +5.3 ps with the tree | release-2, integration-1 |
 | netlist against the RTL (sign-off `rtl`) | every output and register | proved at both levels | release-2 |
 | slew, capacitance, fanout | 320 ps slew | clean at both levels (release-1: cluster 327.6 ps) | release-2 |
 | flat timing across both levels, func and shift, setup SS, hold SS and FF | 0 | hold from tiles into the spine +12.5 ps at FF, +24.9 ps at SS (closure-1: -0.1 ps at FF); setup +15.0 ps in the spine; +4.0 ps hold inside a tile, +28.7 ps into tiles | release-2 |
@@ -56,6 +70,13 @@ equal closure-1's and release-1's.
 | static IR drop, each SRAM at 1.5 mW | 0.6% tile, 1.4% cluster, 2% together | tile 0.36%, cluster 0.69%, together 1.056% | release-2 |
 | power, sustained workload, SS / TT / FF | | tile 58.2 / 62.0 / 70.1 mW; cluster 484.0 / 518.4 / 590.6 mW (release-2 at TT: 62.0 and 518.5 mW) | release-1, release-2 |
 | routing layers | tile M6, top M7, power M8/M9 | as specified | release-2 |
+| `scan_en` tree depth, tile / cluster | ceil(log_F N): 3 / 4 | 3 / 4 (release 1.1: chains 6 and 61 deep) | scan-enable-1 |
+| `scan_en` arrival spread at SE pins, SS, tile / cluster | | 90.6 / 126.9 ps (release 1.1: 276.1 ps / 7.2 ns) | scan-enable-1 |
+| `bp_cluster_eco` against the patched RTL (sign-off `equiv`, `rtl`) | every output and register | proved | integration-1 |
+| `bp_cluster_eco` frozen: cells moved / added / removed | 0 / at most 184 / at most 40 | 0 / 151 / 29 | integration-1 |
+| `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | -67.9 ps (one endpoint, open) / +5.3 ps | integration-1 |
+| `bp_cluster_eco` scan chains, longest | 1,532 flops | 1,436 (chain 32, 30 new flops in chains 32 and 37) | integration-1 |
+| `bp_cluster_eco` function: coverage, mutants | as `bp_cluster` | 100% lines and branches; 30 of 30, 19 of 20 | CI at 98289a3 |
 | DRC (the kit's deck), LVS | clean | clean at both levels | release-2 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | release-2 |
 | coverage, lines and branches | 90% | 100% at both levels | release-2, and in CI |
@@ -67,23 +88,31 @@ equal closure-1's and release-1's.
 
 Open items, each in `signoff/pending` or in its run record:
 
+- Release 1.2 is not made. No `make signoff` from an empty build has run
+  with the changes since release 1.1; integration-1 ran their stages one by
+  one in a seeded build.
+- `bp_cluster_eco` misses setup: the functional ECO's copied cones are
+  proved equal to the patched RTL, but their paths miss at SS (figures in
+  `runs/integration-1.rst`). The ECO has no timing repair of its own cells yet.
+- The frozen check of `bp_cluster_eco` needs an exception for every base
+  cell that the ECO's sweep removes, since sign-off counts a removed cell as a
+  moved one. The ECO writes that list (`signoff/bp_cluster_eco.frozen.toml`),
+  and the goal on `cells_removed` bounds it.
+- The carry of `SUBIMAGES` from bit 15 into bit 16 and its wrap at 2^32 are
+  tested by presetting the counter (`make -f tests/checks.mk subimages-eco`),
+  outside sign-off's bench, because sign-off's design check refuses a bench
+  that reaches inside the design. Sign-off's bench checks all 32 bits through
+  the register port.
 - Correlation: the global-route estimate's median is within 5% on 6 of 11
   main-layer groups, and no group has 90% of its nets within 15% (best
-  89.5%). Three fits were tried (the platform's values, the fit on
+  89.5%, release-2). Three fits were tried (the platform's values, the fit on
   tile-route-3 and cluster-route-1, a refit on closure-1 judged on its own
   nets: 7 of 10 groups, best 88.2%); one R and C per layer cannot follow a
   net's detours, vias and neighbours. Both correlation checks fail `make
   signoff`. Every stage is within its setup margin at both levels.
-- The cluster's clock slew check failed inside release-2's `make signoff`,
-  because its parser did not read the tile clock budget in the form that
-  2477c47 gave it. abb0f34 fixed the parser, and the check passes on
-  release-2's layout, run on its own; no `make signoff` has run with it.
-- The ECO stage runs on every `make signoff` and reads the level's final
-  database, which after a repair is its own earlier result: a second `make
-  signoff` in the same checkout would balance and repair that database again
-  rather than only check it. release-2 ran it once, from an empty build.
-- Repair built `scan_en` as a chain of up to 67 buffers. It meets timing,
-  but a tree would be the usual structure.
+- The cluster's `scan_en` tree reaches 298.8 ps of slew at its root's input
+  after the 246 um trunk from the port: under the 320 ps limit, over the
+  256 ps that the flow's repairs aim for (scan-enable-1).
 
 ## Building and testing
 
@@ -97,9 +126,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-checks, `signoff run --only lock,design,bench` with
-coverage and the mutants at both levels, the four-state reset simulation, the tile flow
-through global placement with its checks, the floorplan check, and
-`signoff run --early` on both levels.
+coverage and the mutants at both levels and on the ECO's patched design, the
+`SUBIMAGES` preset test, the four-state reset simulation, the tile flow
+through global placement with its checks, the floorplan check, and `signoff
+run --early` on both levels and on the patched design's synthesis. Independent
+steps run side by side; `build/ci/steps.txt` gives each step's wall and CPU
+time.
 
 Other targets:
 
@@ -110,15 +142,16 @@ Other targets:
     make bp_cluster-views       cluster LEF and Liberty per corner
     make layer-rc-fit           fit the set-up's per-layer R and C to both levels' routed runs
     make correlate-faults       the correlation checks on good and bad small inputs
-    make bp_cluster-eco         routed clock balance and timing ECO on the routed cluster
-    make bp_tile-eco            the same for the tile, which passes it unchanged while setup is met
+    make bp_cluster-eco         routed clock balance and timing ECO on the routed cluster (eco/results/7_timing_eco.*)
+    make bp_tile-eco            the same for the tile, which passes it unchanged while it meets timing and slew
+    make bp_cluster_eco         functional ECO of the cluster from eco/*.patch (build/bp_cluster_eco, doc/eco.rst)
     make bp_cluster-slew        slew and capacitance of the cluster at every corner and mode
     make bp_cluster-grt         cluster top through global routing
     make bp_cluster-ir-estimate static drop of each rail on the placed cluster (OpenROAD's solver)
-    make handoff                GDS, LEF, Liberty, netlists, SPEF, SDC and manifest of both levels, checked
+    make handoff                GDS, LEF, Liberty, netlists, SPEF, SDC and manifest of the tile and the ECO'd cluster, checked
     make signoff                both levels from a clean checkout to GDS, own checks, signoff
     make release-build          make signoff with --record, then make handoff (the release run)
-    make release-signoff        signoff run --release for the tile, then the cluster
+    make release-signoff        signoff run --release for the tile, the cluster and bp_cluster_eco
 
 Power at another corner, by sign-off's own power check:
 
@@ -138,11 +171,20 @@ checks of our own"):
     make scan-shift             shift through every chain of the tile (scan-shift-cluster: the cluster)
     make -f tests/checks.mk tile-scan-inputs   the tile's scan inputs reach only SI pins, SE on scan_en
     make xcheck                 four-state reset simulation
+    make scan-enable-tree       scan_en tree of each routed level: depth, sinks and slew in shift mode
     make ir-split               IR drop of both levels against their shares, from sign-off's reports
     make bp_tile-correlate      estimated against extracted parasitics, stage slack against sign-off
     make bp_cluster-correlate   the same for the cluster
     make bp_cluster-flat        flat timing of both levels from sign-off's outputs, func and shift
     make -f tests/checks.mk checks-faults   each of them on its bad input
+
+The same checks run again on the functional ECO's layout and sign-off
+(`ECO_LAYOUT_CHECKS` and `ECO_SIGNOFF_CHECKS` in `tests/checks.mk`): notch,
+SLVT share, chain length, clock offset, clock slew, the scan enable tree,
+scan shift through its database, the four-state reset simulation of its
+netlist, the `SUBIMAGES` preset test, the IR split and flat timing.
+`make -f tests/checks.mk eco-faults` shows the ECO's own checks failing on
+bad inputs.
 
 `signoff run` writes into `build/signoff/NAME`. A whole run took 16
 minutes for the tile (`-j 4`) and 33 for the cluster (`-j 10`) in
