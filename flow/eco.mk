@@ -77,7 +77,7 @@ bp_cluster_eco-apply: bp_cluster_eco-compare
 
 $(ECO_STAMPS)/apply: FORCE_ECO
 	@$(PYTHON) $(ECO_ROOT)/flow/common/stamp.py $@ --file $(ECO_BASE).odb $(ECO_BASE).sdc $(ECO_PATCH) \
-	  $(addprefix $(ECO_ROOT)/flow/,eco/function_eco.tcl eco/orfs.mk common/drc_markers.tcl bp_cluster/config.mk) \
+	  $(addprefix $(ECO_ROOT)/flow/,eco/function_eco.tcl eco/orfs.mk common/drc_markers.tcl common/marker_nets.tcl bp_cluster/config.mk) \
 	  $(ECO_TECH)/tech.mk --setting 'ECO_THREADS=$(ECO_THREADS)'
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/apply

@@ -11,7 +11,8 @@ export LAYOUT
 # scripts of the ECO and of the final report, and the level's settings.
 ECO_ROUTE = $(addprefix $(RESULTS_DIR)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds \
   1_2_yosys.v)
-ECO_SCRIPTS = $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/eco.mk $(COMMON_FLOW)/drc_markers.tcl $(DESIGN_CONFIG) \
+ECO_SCRIPTS = $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/eco.mk $(COMMON_FLOW)/drc_markers.tcl $(COMMON_FLOW)/marker_nets.tcl \
+  $(DESIGN_CONFIG) \
   $(ECO_SDC) $(ECO_CLOCK_TCL) $(ECO_HOLD_TCL) $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) $(ECO_INPUTS)
 ECO_NAMES = odb sdc spef v def gds
 

@@ -207,12 +207,7 @@ detailed_route -output_drc $drc_report -verbose 1
 # Markers left on nets: those nets' wires are removed and routed again, up to two rounds. On the
 # release run's cluster the router left one M2 spacing marker between sino_data[32] and the notch's
 # obstructions, on a net that the repair had not touched, where the flow's own route was clean.
-proc marker_nets {report} {
-  set channel [open $report]
-  set names [lsort -unique [regexp -all -inline {net:[^\s]+} [read $channel]]]
-  close $channel
-  return [lmap name $names {string range $name 4 end}]
-}
+source $::env(COMMON_FLOW)/marker_nets.tcl
 for {set round 1} {$round <= 2} {incr round} {
   set names [marker_nets $drc_report]
   if {[llength $names] == 0} break

@@ -619,12 +619,7 @@ proc route_with_access {drc_report} {
 route_with_access $drc_report
 
 # Markers left on nets: those nets' wires are removed and routed again, up to two rounds.
-proc marker_nets {report} {
-  set channel [open $report]
-  set names [lsort -unique [regexp -all -inline {net:[^\s]+} [read $channel]]]
-  close $channel
-  return [lmap name $names {string range $name 4 end}]
-}
+source $::env(COMMON_FLOW)/marker_nets.tcl
 for {set round 1} {$round <= 2} {incr round} {
   set names [marker_nets $drc_report]
   if {[llength $names] == 0} break
