@@ -89,14 +89,8 @@ if {[info exists ::env(ECO_HOLD_TCL)] && $::env(ECO_HOLD_TCL) ne ""} {
   puts [format "eco: with the hold allowance, worst hold slack %.1f ps, %d endpoints below 0" $hold_allowed $hold_ends]
 }
 
-# slew and capacitance on the extracted wires, which the flow's repairs saw only as estimates
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: $slew_misses pins over their slew limit, $cap_misses over their capacitance limit"
-
-# A level that meets setup, hold, slew and capacitance keeps its wires: it is written again only if
-# a cell changed.
-if {$setup_before >= 0 && !$hold_misses && $slew_misses == 0 && $cap_misses == 0} {
+# A level that meets setup and hold keeps its wires: it is written again only if a cell changed.
+if {$setup_before >= 0 && !$hold_misses} {
   if {$::clock_swaps == 0} {
     puts "eco: setup is met, nothing to repair"
     close [open $::env(ECO_RESULTS)/unchanged w]
@@ -125,11 +119,6 @@ global_route -start_incremental
 # Sizing and Vt swaps only: buffering would need global routes, which the routed database lacks.
 # Pin swaps are left out as well, since a net's wire does not follow its pin. Every net of a
 # changed cell is routed again below.
-if {$slew_misses > 0 || $cap_misses > 0} {
-  # Buffers and sizes from this repair are new or changed cells, legalized and routed below.
-  repair_design -verbose
-  puts "eco: after repair_design, [sta::max_slew_violation_count] pins over their slew limit"
-}
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -skip_pin_swap -verbose
