@@ -432,6 +432,17 @@ logic, without SRAMs or tiles.
      - 0
      -
      - :doc:`scan-enable-1`
+   * - integration-1
+     - both and ``bp_cluster_eco``
+     - 0782c75 to d5eaaa4, stage by stage on scan-enable-1's levels
+     - sign-off of all three; functional ECO routed
+     - cluster +7.2, ECO -67.9
+     - ECO -67.9
+     - cluster +5.3, ECO +5.3
+     - 0
+     - 0
+     - cluster 5,132
+     - :doc:`integration-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.
