@@ -73,7 +73,7 @@ the last rows are the functional ECO's.
 | `scan_en` tree depth, tile / cluster | ceil(log_F N): 3 / 4 | 3 / 4 (release 1.1: chains 6 and 61 deep) | scan-enable-1 |
 | `scan_en` arrival spread at SE pins, SS, tile / cluster | | 90.6 / 126.9 ps (release 1.1: 276.1 ps / 7.2 ns) | scan-enable-1 |
 | `bp_cluster_eco` against the patched RTL (sign-off `equiv`, `rtl`) | every output and register | proved | integration-1 |
-| `bp_cluster_eco` frozen: cells moved / added / removed | 0 / at most 184 / at most 40 | 0 / 151 / 29 | integration-1 |
+| `bp_cluster_eco` frozen: cells moved / added / removed, nets rerouted | 0 / at most 184 / at most 40, at most 400 | 0 / 151 / 29, 321 | integration-1 |
 | `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | -67.9 ps (one endpoint, open) / +5.3 ps | integration-1 |
 | `bp_cluster_eco` scan chains, longest | 1,532 flops | 1,436 (chain 32, 30 new flops in chains 32 and 37) | integration-1 |
 | `bp_cluster_eco` function: coverage, mutants | as `bp_cluster` | 100% lines and branches; 30 of 30, 19 of 20 | CI at 98289a3 |
@@ -91,6 +91,12 @@ Open items, each in `signoff/pending` or in its run record:
 - Release 1.2 is not made. No `make signoff` from an empty build has run
   with the changes since release 1.1; integration-1 ran their stages one by
   one in a seeded build.
+- The tile misses the slew limit on one scan input in integration-1
+  (332.9 ps against 320 ps at SS), on a hop that the chain reorder left after
+  the `scan_en` tree changed the placement. A slew repair in the timing ECO
+  fixed the pin but its detailed route stopped on a pin without access point,
+  so it is not in the flow. With the tile's run failing, both clusters' `levels`
+  check fails too.
 - `bp_cluster_eco` misses setup: the functional ECO's copied cones are
   proved equal to the patched RTL, but their paths miss at SS (figures in
   `runs/integration-1.rst`). The ECO has no timing repair of its own cells yet.
