@@ -201,7 +201,8 @@ and 70 for the cluster to its final report, at 8 and 12 threads.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the design, one module per file |
+| `rtl/` | the design as released in 1.1, one module per file |
+| `eco/` | the functional ECO's patches and the patched design's description |
 | `tb/` | the self-checking testbenches of `bp_tile` and `bp_cluster` |
 | `sim/` | the behavioural model of `fakeram7_128x64` |
 | `model/` | the bit-exact reference model and the case generator |
@@ -209,5 +210,5 @@ and 70 for the cluster to its final report, at 8 and 12 threads.
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | technology set-up, flow configuration and hooks of each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, review, accuracy |
+| `doc/` | specification, interface, integration notes, functional ECO, review, accuracy |
 | `runs/` | run table, run records and layout pictures |
