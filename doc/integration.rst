@@ -10,10 +10,15 @@ floorplan and budgets are derived in :doc:`specification`.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off set of both levels from their routed
-databases (``build/bp_tile/results/6_final.odb`` and
-``build/bp_cluster/results/6_final.odb``) into ``build/handoff/bp_tile`` and
-``build/handoff/bp_cluster``, and then checks it. Nothing in it is committed.
+``make handoff`` writes the hand-off set of both levels from their layouts
+into ``build/handoff/bp_tile`` and ``build/handoff/bp_cluster``, and then
+checks it. The tile's layout is its timing ECO's result
+(``build/bp_tile/eco/results/7_timing_eco.odb``), and the cluster's is the
+result of its functional ECO (``build/bp_cluster_eco/results/8_function_eco.odb``,
+see :doc:`eco`). The manifest names the ECO's patches, its base database and
+the commits of the base release and of the ECO. Nothing in the set is
+committed. Release 1.1's set came from the routed databases before these
+changes.
 
 .. list-table::
    :header-rows: 1
