@@ -191,3 +191,10 @@ unreadable ``designs/bp_tile.json``. Both branches failed at once
 Not measured: the new CI on all 15 cores, which is its setting (4 cores
 were the limit for these runs), and the speed of the machine during the
 8eb7bb2 run.
+
+The functional ECO then added a third branch: the patched design's function
+sign-off, the ``SUBIMAGES`` preset test, and the patched synthesis with its
+early sign-off. On a clean clone of d5eaaa4 with an empty HOME, on all 15
+cores, ``.ci/run`` passed in 909 s (``ci: 909 s in all``), while the project's
+fault targets ran beside it. The first run with that branch, at 98289a3, took
+1,928 s beside two sign-off runs and two ECO routes.

@@ -162,6 +162,11 @@ Flat timing
     PASS  func  fast hold  into_tile       +27.8 ps  u_input.in_data[482]$_DFF_P_/QN -> u_tile_3/u_load/write_data[98]$_DFF_P_/D
     PASS  func  slow setup tile           +186.4 ps  u_tile_0/u_ctrl/engine_start$_SDFF_PP0_/QN -> u_tile_0/u_agen/u_gate/u_icg/ENA
 
+The fault targets ran on these layouts and each check failed on its bad
+input: ``make -f tests/checks.mk checks-faults`` (the layout checks, at their
+new paths), ``eco-faults`` (scan shift, reset simulation and the preset test
+of the ECO) and ``make scan-enable-tree-faults``.
+
 What was not run
 ----------------
 
