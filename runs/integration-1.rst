@@ -115,6 +115,10 @@ copied gate ``eco_30805`` sees 915 ps of slew at its input from a base net
 that now runs to it across the spine. The ECO has no timing repair of its own
 cells yet.
 
+.. image:: pictures/bp_cluster_eco_final.png
+   :width: 600
+   :alt: bp_cluster after the functional ECO, drawn from 8_function_eco.odb
+
 Sign-off of ``bp_cluster_eco``
 ------------------------------
 
