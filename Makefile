@@ -144,36 +144,71 @@ ci-tile-gpl: ci-cluster-synth
 
 # Both levels from a clean checkout to GDS, the tile's views from its layout, the cluster's
 # functional ECO, the project's own checks, sign-off of the tile, the cluster and the cluster after
-# its ECO, and the checks that read sign-off's outputs. The sign-off runs go one after another,
-# since each renews its rows of runs/signoff.csv with --record.
-# Every check and each sign-off verdict is kept, so one failure leaves the rest running, and the
-# run fails if any of them failed. Each part's exit status and wall time go into
-# build/signoff_steps.txt.
+# its ECO, and the checks that read sign-off's outputs.
+# The parts form a graph, which make runs SIGNOFF_JOBS at a time: the tile's sign-off runs beside
+# the cluster's flow, the cluster's own checks and sign-off beside its functional ECO, and so on.
+# A flow part that fails stops the parts that need its results. Every check and each sign-off
+# verdict is kept, so one failure leaves the rest running, and the run fails if any part failed.
+# The cluster's sign-off runs follow the tile's, since their check of levels reads the tile's run,
+# and the sign-off runs hold one lock, since each renews its rows of runs/signoff.csv with --record.
+# Each part's exit status and wall time go into build/signoff_steps.txt.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv with the figures of this run.
 SIGNOFF_RECORD ?=
+SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS = build/signoff_steps.txt
+SIGNOFF_LOCK = build/signoff.lock
 SIGNOFF_STEP = part() { \
-	  name=$$1; shift; start=$$(date +%s); "$$@"; code=$$?; \
-	  echo "$$name exit $$code seconds $$(( $$(date +%s) - start ))" >> $(SIGNOFF_STEPS); \
-	  [ $$code -eq 0 ] || { status=1; failed="$$failed $$name"; }; \
+	  name=$$1; shift; start=$$(date +%s); echo "make signoff: $$name started"; "$$@"; code=$$?; \
+	  echo "$$name exit $$code seconds $$(( $$(date +%s) - start )) started $$(date -u -d @$$start +%H:%M)" >> $(SIGNOFF_STEPS); \
 	  return $$code; \
 	}
+SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run
+.PHONY: signoff-parts so-tile so-cluster so-eco so-layout-checks so-eco-checks so-signoff-tile so-signoff-cluster \
+  so-signoff-eco so-signoff-checks so-eco-signoff-checks
 signoff:
 	mkdir -p build
 	: > $(SIGNOFF_STEPS)
-	status=0; failed=""; $(SIGNOFF_STEP); \
-	part bp_tile-flow $(MAKE) bp_tile-final bp_tile-eco && \
-	part bp_tile-handoff-views $(MAKE) bp_tile-handoff-views && \
-	part bp_cluster-flow $(MAKE) bp_cluster-final bp_cluster-eco bp_cluster-views && \
-	part bp_cluster_eco $(MAKE) bp_cluster_eco || exit 1; \
-	for check in $(LAYOUT_CHECKS) $(ECO_LAYOUT_CHECKS); do part $$check $(MAKE) $$check; done; \
-	part signoff-bp_tile signoff run signoff/bp_tile.toml -j 8 $(SIGNOFF_RECORD); \
-	part signoff-bp_cluster signoff run signoff/bp_cluster.toml -j 8 $(SIGNOFF_RECORD); \
-	part signoff-bp_cluster_eco signoff run signoff/bp_cluster_eco.toml -j 8 $(SIGNOFF_RECORD); \
-	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do part $$check $(MAKE) $$check; done; \
+	status=0; $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-parts || status=1; \
 	cat $(SIGNOFF_STEPS); \
+	failed=$$(awk '$$3 != 0 { printf " %s", $$1 }' $(SIGNOFF_STEPS)); \
 	echo "make signoff: failed:$${failed:- none}"; \
-	exit $$status
+	[ $$status -eq 0 ] && [ -z "$$failed" ]
+
+signoff-parts: so-layout-checks so-eco-checks so-signoff-checks so-eco-signoff-checks
+
+# flows: each fails on its first failing part
+# Every part runs its make at -j1, so that the stock flow runs one stage at a time as before.
+so-tile:
+	@$(SIGNOFF_STEP); part bp_tile-flow $(MAKE) -j1 bp_tile-final bp_tile-eco && \
+	part bp_tile-handoff-views $(MAKE) -j1 bp_tile-handoff-views
+
+so-cluster: so-tile
+	@$(SIGNOFF_STEP); part bp_cluster-flow $(MAKE) -j1 bp_cluster-final bp_cluster-eco bp_cluster-views
+
+so-eco: so-cluster
+	@$(SIGNOFF_STEP); part bp_cluster_eco $(MAKE) -j1 bp_cluster_eco
+
+# own checks and sign-off runs: each keeps its verdict in the steps and lets the rest go on
+so-layout-checks: so-cluster
+	@$(SIGNOFF_STEP); for check in $(LAYOUT_CHECKS); do part $$check $(MAKE) -j1 $$check; done; true
+
+so-eco-checks: so-eco so-layout-checks
+	@$(SIGNOFF_STEP); for check in $(ECO_LAYOUT_CHECKS); do part $$check $(MAKE) -j1 $$check; done; true
+
+so-signoff-tile: so-tile
+	@$(SIGNOFF_STEP); part signoff-bp_tile $(SIGNOFF_RUN) signoff/bp_tile.toml -j 8 $(SIGNOFF_RECORD); true
+
+so-signoff-cluster: so-cluster so-signoff-tile
+	@$(SIGNOFF_STEP); part signoff-bp_cluster $(SIGNOFF_RUN) signoff/bp_cluster.toml -j 8 $(SIGNOFF_RECORD); true
+
+so-signoff-eco: so-eco so-signoff-tile
+	@$(SIGNOFF_STEP); part signoff-bp_cluster_eco $(SIGNOFF_RUN) signoff/bp_cluster_eco.toml -j 8 $(SIGNOFF_RECORD); true
+
+so-signoff-checks: so-signoff-tile so-signoff-cluster so-layout-checks
+	@$(SIGNOFF_STEP); for check in $(SIGNOFF_CHECKS); do part $$check $(MAKE) -j1 $$check; done; true
+
+so-eco-signoff-checks: so-signoff-eco so-signoff-checks so-eco-checks
+	@$(SIGNOFF_STEP); for check in $(ECO_SIGNOFF_CHECKS); do part $$check $(MAKE) -j1 $$check; done; true
 
 # The release run from a clean checkout, in two parts. release-build runs make signoff, whose
 # sign-off runs renew runs/signoff.csv, and the hand-off set with its check. That file is then
@@ -187,6 +222,7 @@ RELEASE_STEP = step() { \
 	  "$$@" > build/release/$$name.log 2>&1; code=$$?; \
 	  echo "$$name exit $$code seconds $$(( $$(date +%s) - start ))" | tee -a build/release/steps.txt; \
 	  [ $$code -eq 0 ] || status=1; \
+	  return $$code; \
 	}
 .PHONY: release-build release-signoff
 release-build:
@@ -197,12 +233,14 @@ release-build:
 	step handoff $(MAKE) handoff TILE_RUN=$(RELEASE_RUN) CLUSTER_RUN=$(RELEASE_RUN); \
 	exit $$status
 
+# The cluster's two runs go side by side, after the tile's.
 release-signoff:
 	mkdir -p build/release
 	status=0; $(RELEASE_STEP); \
 	step release-bp_tile signoff run signoff/bp_tile.toml --release -j 8; \
-	step release-bp_cluster signoff run signoff/bp_cluster.toml --release -j 8; \
-	step release-bp_cluster_eco signoff run signoff/bp_cluster_eco.toml --release -j 8; \
+	step release-bp_cluster signoff run signoff/bp_cluster.toml --release -j 8 & \
+	step release-bp_cluster_eco signoff run signoff/bp_cluster_eco.toml --release -j 8 & \
+	wait %1 || status=1; wait %2 || status=1; \
 	exit $$status
 
 # hand-off set of both levels from their routed databases, then its check

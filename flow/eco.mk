@@ -50,6 +50,11 @@ ECO_RESULTS = $(ECO_WORK)/results
 ECO_DIRS = WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_WORK)/logs \
   REPORTS_DIR=$(ECO_WORK)/reports OBJECTS_DIR=$(ECO_WORK)/objects
 ECO_STEP = $(ECO_ORFS) -f $(ECO_ROOT)/flow/eco/orfs.mk $(ECO_DIRS) SKIP_REPORT_METRICS=1
+# Setup margin of the ECO's timing repair, which reads placement estimates: on a path of the ECO's
+# size (integration-1: 1.5 ns of arrival, 647 ps of it in one gate behind a net across the spine) a 10%
+# error of the estimated wire capacitance, as the pending correlation item gives for the cluster's M3,
+# is about 25 ps.
+FUNCTION_ECO_SETUP_MARGIN ?= 25
 # Pins that the router found without access point in earlier attempts, kept between runs
 ECO_ACCESS = $(ECO_WORK)/reports/8_function_eco_access.txt
 ECO_FINAL = $(addprefix $(ECO_RESULTS)/8_function_eco.,odb sdc v spef def gds)
@@ -77,11 +82,13 @@ bp_cluster_eco-apply: bp_cluster_eco-compare
 
 $(ECO_STAMPS)/apply: FORCE_ECO
 	@$(PYTHON) $(ECO_ROOT)/flow/common/stamp.py $@ --file $(ECO_BASE).odb $(ECO_BASE).sdc $(ECO_PATCH) \
-	  $(addprefix $(ECO_ROOT)/flow/,eco/function_eco.tcl eco/orfs.mk common/drc_markers.tcl common/marker_nets.tcl bp_cluster/config.mk) \
-	  $(ECO_TECH)/tech.mk --setting 'ECO_THREADS=$(ECO_THREADS)'
+	  $(addprefix $(ECO_ROOT)/flow/,eco/function_eco.tcl eco/function_repair.tcl eco/orfs.mk common/drc_markers.tcl \
+	  common/eco_route.tcl bp_cluster/config.mk) $(ECO_TECH)/tech.mk \
+	  --setting 'ECO_THREADS=$(ECO_THREADS)' 'FUNCTION_ECO_SETUP_MARGIN=$(FUNCTION_ECO_SETUP_MARGIN)'
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/apply
-	$(ECO_STEP) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) ECO_ACCESS=$(ECO_ACCESS) do-function-eco
+	$(ECO_STEP) ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) ECO_ACCESS=$(ECO_ACCESS) \
+	  FUNCTION_ECO_SETUP_MARGIN=$(FUNCTION_ECO_SETUP_MARGIN) do-function-eco
 
 # final report, SPEF and GDS, as the timing ECO writes them
 bp_cluster_eco-final: bp_cluster_eco-apply

@@ -11,7 +11,7 @@ export LAYOUT
 # scripts of the ECO and of the final report, and the level's settings.
 ECO_ROUTE = $(addprefix $(RESULTS_DIR)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.def 6_final.gds \
   1_2_yosys.v)
-ECO_SCRIPTS = $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/eco.mk $(COMMON_FLOW)/drc_markers.tcl $(COMMON_FLOW)/marker_nets.tcl \
+ECO_SCRIPTS = $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/eco.mk $(COMMON_FLOW)/drc_markers.tcl $(COMMON_FLOW)/eco_route.tcl \
   $(DESIGN_CONFIG) \
   $(ECO_SDC) $(ECO_CLOCK_TCL) $(ECO_HOLD_TCL) $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL) $(ECO_INPUTS)
 ECO_NAMES = odb sdc spef v def gds
@@ -24,14 +24,23 @@ do-timing-eco-stamp:
 	@$(PYTHON_EXE) $(COMMON_FLOW)/stamp.py $(TIMING_ECO_WORK)/stamp --file $(ECO_ROUTE) $(ECO_SCRIPTS) \
 	  --setting 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' 'ECO_MODE=$(ECO_MODE)' 'CORNERS=$(CORNERS)'
 
+# An attempt whose detailed route stops on a pin without access point (DRT-1231) is followed by
+# another in a new session, which routes that pin's net again too; the pins are kept in
+# TIMING_ECO_ACCESS, which the rule's first step clears with the rest of the ECO's folders.
+TIMING_ECO_ACCESS = $(TIMING_ECO_REPORTS)/6_eco_access.txt
+
 # A level that needs no repair gets the route's results under the ECO's names. A repaired one gets
 # the stock final report and GDS in the ECO's folders first. The database is written last, so that
 # a stopped run leaves no complete-looking result.
 $(TIMING_ECO_LAYOUT).odb: $(TIMING_ECO_WORK)/stamp
 	rm -rf $(TIMING_ECO_RESULTS) $(TIMING_ECO_WORK)/logs $(TIMING_ECO_REPORTS) $(TIMING_ECO_WORK)/objects
 	mkdir -p $(TIMING_ECO_RESULTS) $(TIMING_ECO_WORK)/logs $(TIMING_ECO_REPORTS) $(TIMING_ECO_WORK)/objects
-	set -o pipefail; ECO_RESULTS=$(TIMING_ECO_RESULTS) $(OPENROAD_CMD) $(COMMON_FLOW)/eco.tcl 2>&1 \
-	  | tee $(TIMING_ECO_WORK)/logs/6_eco.log
+	set -o pipefail; for attempt in 1 2 3; do \
+	  ECO_RESULTS=$(TIMING_ECO_RESULTS) ECO_ACCESS=$(TIMING_ECO_ACCESS) $(OPENROAD_CMD) $(COMMON_FLOW)/eco.tcl 2>&1 \
+	    | tee $(TIMING_ECO_WORK)/logs/6_eco.log && break; \
+	  grep -q "DRT-1231" $(TIMING_ECO_WORK)/logs/6_eco.log && [ $$attempt -lt 3 ] || exit 1; \
+	  cp $(TIMING_ECO_WORK)/logs/6_eco.log $(TIMING_ECO_WORK)/logs/6_eco_attempt$$attempt.log; \
+	done
 	if [ -f $(TIMING_ECO_RESULTS)/unchanged ]; then \
 	  for name in $(ECO_NAMES); do cp $(RESULTS_DIR)/6_final.$$name $(TIMING_ECO_RESULTS)/6_final.$$name || exit 1; done; \
 	  cp $(REPORTS_DIR)/6_* $(TIMING_ECO_REPORTS)/ || exit 1; \

@@ -89,8 +89,18 @@ if {[info exists ::env(ECO_HOLD_TCL)] && $::env(ECO_HOLD_TCL) ne ""} {
   puts [format "eco: with the hold allowance, worst hold slack %.1f ps, %d endpoints below 0" $hold_allowed $hold_ends]
 }
 
-# A level that meets setup and hold keeps its wires: it is written again only if a cell changed.
-if {$setup_before >= 0 && !$hold_misses} {
+# slew and capacitance on the extracted wires, which the flow's repairs saw only as estimates
+# (integration-1's tile: one SI pin at 332.9 ps against 320 at SS, on a scan hop)
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses pins over their slew limit, $cap_misses over their capacitance limit"
+# Pins that an earlier attempt's router found without access point: their nets are routed again.
+source $::env(COMMON_FLOW)/eco_route.tcl
+set access [access_nets $::env(ECO_ACCESS)]
+
+# A level that meets setup, hold, slew and capacitance keeps its wires: it is written again only if
+# a cell changed.
+if {$setup_before >= 0 && !$hold_misses && $slew_misses == 0 && $cap_misses == 0} {
   if {$::clock_swaps == 0} {
     puts "eco: setup is met, nothing to repair"
     close [open $::env(ECO_RESULTS)/unchanged w]
@@ -119,6 +129,11 @@ global_route -start_incremental
 # Sizing and Vt swaps only: buffering would need global routes, which the routed database lacks.
 # Pin swaps are left out as well, since a net's wire does not follow its pin. Every net of a
 # changed cell is routed again below.
+if {$slew_misses > 0 || $cap_misses > 0} {
+  # Buffers and sizes from this repair are new or changed cells, legalized and routed below.
+  repair_design -verbose
+  puts "eco: after repair_design, [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+}
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -skip_pin_swap -verbose
@@ -185,32 +200,19 @@ foreach inst $resized {
     }
   }
 }
+foreach net $access {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
 puts "eco: wires of $rerouted nets removed for rerouting"
 global_route -end_incremental
 
 # detailed route and fill
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-
-# Markers left on nets: those nets' wires are removed and routed again, up to two rounds. On the
-# release run's cluster the router left one M2 spacing marker between sino_data[32] and the notch's
-# obstructions, on a net that the repair had not touched, where the flow's own route was clean.
-source $::env(COMMON_FLOW)/marker_nets.tcl
-for {set round 1} {$round <= 2} {incr round} {
-  set names [marker_nets $drc_report]
-  if {[llength $names] == 0} break
-  puts "eco: round $round, routing again [llength $names] nets named by markers: [join $names]"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -verbose 1
-}
+eco_detailed_route $drc_report $::env(ECO_ACCESS) eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

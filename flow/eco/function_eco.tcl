@@ -541,18 +541,21 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::is_added([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists ::is_added([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+legalize_new_cells
 
 # chains after the ECO, in the place log's form
 set chain_lines {}
@@ -564,20 +567,17 @@ puts $channel [join $chain_lines \n]
 close $channel
 puts [join $chain_lines \n]
 
+# The result's constraints are the base's, as loaded: the repair below reads the func mode's on top.
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+
+# timing repair of the ECO's own cells and nets, before they are routed
+source $::env(ECO_SCRIPTS)/function_repair.tcl
+
 # incremental route
 # Nets of pins that an earlier attempt found without access point are routed again too.
-if {[file exists $::env(ECO_ACCESS)]} {
-  set channel [open $::env(ECO_ACCESS)]
-  foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "function_eco: no instance for pin $name of $::env(ECO_ACCESS)"
-    }
-    touch [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-    puts "function_eco: $name had no access point in an earlier attempt"
-  }
-  close $channel
+source $::env(COMMON_FLOW)/eco_route.tcl
+foreach net [access_nets $::env(ECO_ACCESS)] {
+  touch $net
 }
 set ::rerouted {}
 dict for {name net} $::touched {
@@ -592,49 +592,7 @@ puts "function_eco: [llength $rerouted] nets to route"
 global_route -end_incremental
 
 set drc_report $::env(ECO_REPORTS)/8_function_eco_drc.rpt
-file delete $drc_report
-
-# A pin that the router finds without access point (DRT-1231) stops it, on a base net that the ECO
-# did not touch (u_regs.angle_step[4]/SE here). Such pins are kept in ECO_ACCESS, and the step is
-# run again with their nets' wires removed as well. A second detailed_route in the same session,
-# after the first had stopped, went from 218 to 5,942 violations in its first pass.
-proc route_with_access {drc_report} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    return
-  }
-  set pins {}
-  foreach {text name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-    lappend pins $name
-  }
-  if {[llength $pins]} {
-    set channel [open $::env(ECO_ACCESS) a]
-    puts $channel [join $pins \n]
-    close $channel
-  }
-  error "function_eco: detailed route stopped: $message"
-}
-route_with_access $drc_report
-
-# Markers left on nets: those nets' wires are removed and routed again, up to two rounds.
-source $::env(COMMON_FLOW)/marker_nets.tcl
-for {set round 1} {$round <= 2} {incr round} {
-  set names [marker_nets $drc_report]
-  if {[llength $names] == 0} break
-  puts "function_eco: round $round, routing again [llength $names] nets named by markers: [join $names]"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted $name
-    }
-  }
-  global_route -end_incremental
-  route_with_access $drc_report
-}
+lappend rerouted {*}[eco_detailed_route $drc_report $::env(ECO_ACCESS) function_eco]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -673,4 +631,3 @@ close $channel
 puts "function_eco: [llength $added] cells added, [expr {[llength $removed] / 2}] removed, [llength $rerouted] nets rerouted"
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
-write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -10,7 +10,8 @@ do-function-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	set -o pipefail; for attempt in 1 2 3; do \
 	  ECO_BASE=$(ECO_BASE) ECO_PATCH=$(ECO_PATCH) ECO_RESULTS=$(RESULTS_DIR) ECO_REPORTS=$(REPORTS_DIR) \
-	    ECO_ACCESS=$(ECO_ACCESS) $(OPENROAD_CMD) $(ECO_SCRIPTS)/function_eco.tcl 2>&1 | tee $(LOG_DIR)/8_function_eco.log \
+	    ECO_ACCESS=$(ECO_ACCESS) ECO_SCRIPTS=$(ECO_SCRIPTS) \
+	    FUNCTION_ECO_SETUP_MARGIN=$(FUNCTION_ECO_SETUP_MARGIN) $(OPENROAD_CMD) $(ECO_SCRIPTS)/function_eco.tcl 2>&1 | tee $(LOG_DIR)/8_function_eco.log \
 	    && exit 0; \
 	  grep -q "DRT-1231" $(LOG_DIR)/8_function_eco.log || exit 1; \
 	  cp $(LOG_DIR)/8_function_eco.log $(LOG_DIR)/8_function_eco_attempt$$attempt.log; \
