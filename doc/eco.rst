@@ -53,12 +53,25 @@ Steps
 4. **Placement.** Fillers and decaps are removed, every base cell is locked,
    and each new cell starts at the centroid of the nets it joins and is
    legalized into free sites. No base cell moves.
-5. **Route.** Only the nets whose pins changed lose their wires, and global
+5. **Repair.** ``flow/eco/function_repair.tcl`` repairs the timing of the
+   ECO's own cells before they are routed. Every base cell, and every base
+   net whose wires the ECO keeps, is set dont_touch for the repair, as are
+   the clock and scan enable nets of the new flops; the marks are taken off
+   again afterwards. On sign-off's func mode at SS, with placement estimates,
+   ``repair_design`` buffers the ECO's long nets and fixes slew and
+   capacitance, and ``repair_timing`` meets setup on the paths through the
+   new cells with ``FUNCTION_ECO_SETUP_MARGIN`` (25 ps, derived in
+   ``flow/eco.mk``) and hold without margin. Its new cells join the ECO's
+   and are legalized with the base locked; a base cell that changed or went
+   stops the step. ``reports/8_function_eco_repair.rpt`` gives the slack
+   through the new cells before and after each part, and the cells added.
+6. **Route.** Only the nets whose pins changed lose their wires, and global
    and detailed routing run incrementally. A pin that the router finds
    without access point on an untouched net (DRT-1231) is recorded and its
-   net rerouted in a second attempt. The route must end with no marker. Fill
-   and the supply connections follow.
-6. **Reports.** The stock final report, SPEF and GDS are written as
+   net rerouted in a second attempt, in a new session, as the timing ECO
+   does too (``flow/common/eco_route.tcl``). The route must end with no
+   marker. Fill and the supply connections follow.
+7. **Reports.** The stock final report, SPEF and GDS are written as
    ``build/bp_cluster_eco/results/8_function_eco.*``. The new cells with
    their places, the swept cells, the rerouted nets, the clock arrival of
    each new flop against its neighbours and the timing of the base and the

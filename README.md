@@ -149,15 +149,18 @@ Other targets:
     make layer-rc-fit           fit the set-up's per-layer R and C to both levels' routed runs
     make correlate-faults       the correlation checks on good and bad small inputs
     make bp_cluster-eco         routed clock balance and timing ECO on the routed cluster (eco/results/7_timing_eco.*)
-    make bp_tile-eco            the same for the tile, which passes it unchanged while it meets timing and slew
+    make bp_tile-eco            the same for the tile; either level passes unchanged while it meets timing,
+                                slew and capacitance on its extracted wires
     make bp_cluster_eco         functional ECO of the cluster from eco/*.patch (build/bp_cluster_eco, doc/eco.rst)
     make bp_cluster-slew        slew and capacitance of the cluster at every corner and mode
     make bp_cluster-grt         cluster top through global routing
     make bp_cluster-ir-estimate static drop of each rail on the placed cluster (OpenROAD's solver)
     make handoff                GDS, LEF, Liberty, netlists, SPEF, SDC and manifest of the tile and the ECO'd cluster, checked
-    make signoff                both levels from a clean checkout to GDS, own checks, signoff
+    make signoff                both levels and the functional ECO from a clean checkout to GDS, own checks,
+                                signoff of all three; independent parts side by side (SIGNOFF_JOBS, default 6),
+                                each part's exit status, start and wall time in build/signoff_steps.txt
     make release-build          make signoff with --record, then make handoff (the release run)
-    make release-signoff        signoff run --release for the tile, the cluster and bp_cluster_eco
+    make release-signoff        signoff run --release for the tile, then the cluster and bp_cluster_eco side by side
 
 Power at another corner, by sign-off's own power check:
 
