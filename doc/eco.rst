@@ -143,13 +143,20 @@ Timing
 ------
 
 The new cones are placed where their loads are, but some of their inputs
-come from base nets far along the spine. In integration-1 one copied gate of
-the read multiplexer saw 915 ps of slew at its input, and func setup at SS
-missed by 67.9 ps on one endpoint where the base had +7.2 ps. The ECO has no
-timing repair of its own cells yet, and the miss stands in
-``signoff/pending``. The repair must size, swap and buffer only the ECO's
-cells and nets, with every base cell and untouched base net kept, and then
-route those nets again. A first attempt reached +7.3 ps on estimates, but its
-detailed route in the same session diverged, so it is not in the flow.
+come from base nets far along the spine. In integration-1, before the ECO
+had a repair of its own, one copied gate of the read multiplexer saw 915 ps
+of slew at its input, and func setup at SS missed by 67.9 ps on one endpoint
+where the base had +7.2 ps. A repair after the route, in the same session
+as its detailed route, was tried first: that route diverged (353,000
+violations at 20%) and was stopped.
 
-The figures of the first ECO are in the run record integration-1.
+The repair now runs before the route (step 5). In eco-repair-1 it read
+-13.9 ps on placement estimates, buffered the long nets with five cells, and
+reached +25.5 ps estimated; routed and extracted, sign-off gave +7.7 ps at SS
+and +5.4 ps hold at FF, with no slew miss, and the goals held (156 cells
+added, within the bound of 184 that the patch gives with its factor of 1.4).
+The margin of 25 ps covers the difference between the estimate and the
+routed net, which was 54 ps on the unbuffered cross-spine net.
+
+The figures of the first ECO are in the run record integration-1, those of
+the repair in eco-repair-1.

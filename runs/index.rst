@@ -443,6 +443,17 @@ logic, without SRAMs or tiles.
      - 0
      - cluster 5,132
      - :doc:`integration-1`
+   * - eco-repair-1
+     - ``bp_tile`` and ``bp_cluster_eco``
+     - 18a7884, on integration-1's build
+     - the tile's timing ECO and the functional ECO with their repairs; sign-off's electrical check (tile) and timing checks (ECO)
+     - tile +98.5 (flow mode, before), ECO +7.7
+     - 0
+     - tile +3.0, ECO +5.4
+     - 0
+     - 0
+     -
+     - :doc:`eco-repair-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.

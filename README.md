@@ -73,8 +73,8 @@ the last rows are the functional ECO's.
 | `scan_en` tree depth, tile / cluster | ceil(log_F N): 3 / 4 | 3 / 4 (release 1.1: chains 6 and 61 deep) | scan-enable-1 |
 | `scan_en` arrival spread at SE pins, SS, tile / cluster | | 90.6 / 126.9 ps (release 1.1: 276.1 ps / 7.2 ns) | scan-enable-1 |
 | `bp_cluster_eco` against the patched RTL (sign-off `equiv`, `rtl`) | every output and register | proved | integration-1 |
-| `bp_cluster_eco` frozen: cells moved / added / removed, nets rerouted | 0 / at most 184 / at most 40, at most 400 | 0 / 151 / 29, 321 | integration-1 |
-| `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | -67.9 ps (one endpoint, open) / +5.3 ps | integration-1 |
+| `bp_cluster_eco` frozen: cells moved / added / removed, nets rerouted | 0 / at most 184 / at most 40, at most 400 | 0 / 156 / 29, 327 (integration-1: 0 / 151 / 29, 321) | eco-repair-1 |
+| `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | +7.7 / +5.4 ps (integration-1, before the ECO's repair: -67.9 / +5.3 ps) | eco-repair-1 |
 | `bp_cluster_eco` scan chains, longest | 1,532 flops | 1,436 (chain 32, 30 new flops in chains 32 and 37) | integration-1 |
 | `bp_cluster_eco` function: coverage, mutants | as `bp_cluster` | 100% lines and branches; 30 of 30, 19 of 20 | CI at 98289a3 |
 | DRC (the kit's deck), LVS | clean | clean at both levels | release-2 |
@@ -91,15 +91,17 @@ Open items, each in `signoff/pending` or in its run record:
 - Release 1.2 is not made. No `make signoff` from an empty build has run
   with the changes since release 1.1; integration-1 ran their stages one by
   one in a seeded build.
-- The tile misses the slew limit on one scan input in integration-1
-  (332.9 ps against 320 ps at SS), on a hop that the chain reorder left after
-  the `scan_en` tree changed the placement. A slew repair in the timing ECO
-  fixed the pin but its detailed route stopped on a pin without access point,
-  so it is not in the flow. With the tile's run failing, both clusters' `levels`
-  check fails too.
-- `bp_cluster_eco` misses setup: the functional ECO's copied cones are
-  proved equal to the patched RTL, but their paths miss at SS (figures in
-  `runs/integration-1.rst`). The ECO has no timing repair of its own cells yet.
+- The tile's one scan input over the slew limit in integration-1 (332.9 ps
+  against 320 ps at SS) and the functional ECO's setup miss (-67.9 ps) are
+  repaired by the ECO stages themselves since eco-repair-1
+  (`runs/eco-repair-1.rst`): the timing ECO repairs slew on the extracted
+  wires, and the functional ECO buffers its own long nets before its route.
+  `bp_cluster_eco` then gave +7.7 ps setup and +5.4 ps hold in sign-off's
+  timing checks on integration-1's cluster.
+- An ECO's detailed route can stop on a pin without access point (DRT-1231)
+  on a net that it did not touch; the stage then runs again in a new session
+  with that net rerouted too. The tile's timing ECO needed this once in
+  eco-repair-1, which costs it a second route.
 - The frozen check of `bp_cluster_eco` needs an exception for every base
   cell that the ECO's sweep removes, since sign-off counts a removed cell as a
   moved one. The ECO writes that list (`signoff/bp_cluster_eco.frozen.toml`),
