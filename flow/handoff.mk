@@ -15,7 +15,8 @@ TILE_VIEWS = $(HANDOFF)/bp_tile
 include $(HANDOFF_ROOT)/flow/bp_tile.mk
 include $(HANDOFF_ROOT)/flow/bp_cluster.mk
 
-# The cluster is handed off as its functional ECO left it, on the base of release 1.1.
+# The cluster is handed off as its functional ECO left it. The ECO starts from the cluster that make
+# builds from the RTL of release 1.1, which the manifest names by its commit.
 HANDOFF_CLUSTER_LAYOUT ?= $(HANDOFF_ROOT)/build/bp_cluster_eco/results/8_function_eco
 ECO_BASE_RELEASE ?= 59b3bca
 

@@ -104,3 +104,20 @@ checks measure (``bench_batch_cycles``, ``die_area_um2``) as missing, since
 ``--only`` left those checks out. The rest of sign-off did not run on this
 build, whose cluster predates the tile's new views; the rehearsal of
 ``make signoff`` judges all three levels.
+
+Hand-off with the ECO
+---------------------
+
+``make handoff TILE_RUN=eco-repair-1 CLUSTER_RUN=eco-repair-1`` then ran
+for the first time with the cluster taken from the functional ECO's layout,
+at b5994b0 (build as above; the working tree held only a comment change in
+``flow/handoff.mk``). Its check passed::
+
+    bp_tile: 270 signal ports, supplies ['VDD', 'VSS'], pins bottom on M5; 1347 port timings compared, largest difference 0.00 ps on inputs, 1.21 ps on outputs with nets of up to 4.33 ps
+    bp_cluster: 380 signal ports, supplies ['VDD', 'VSS'], pins bottom on M5, left on M4, notch on M4; 1698 port timings compared, largest difference 0.00 ps on inputs, 7.50 ps on outputs with nets of up to 29.86 ps
+    check_handoff: pass, manifest of commit b5994b0c1ae1
+
+The manifest's ``eco`` entry of ``bp_cluster`` names the release whose RTL
+the ECO starts from (59b3bca), the ECO's own commit, the base database with
+its checksum, and both patches with theirs. ``make handoff-bad-view`` did not
+run on this set.
