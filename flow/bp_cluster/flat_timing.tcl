@@ -21,14 +21,8 @@ read_verilog [need $tile_out/layout/final.v]
 read_verilog [need $cluster_out/layout/final.v]
 link_design bp_cluster
 
-set ::MODE $mode
-set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
-set_propagated_clock [all_clocks]
-# The SRAMs have only a typical view; the tile's constraints derate them 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
-
+# Parasitics before constraints, since the port budgets count from the register that the SDC picks
+# by its clock arrival when it is read (flow/common/eco.tcl).
 read_spef [need $cluster_out/parasitics/$spef_corner.spef]
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == bp_tile" *] {get_full_name $cell}]]
 if {[llength $tiles] != 8} {
@@ -37,6 +31,14 @@ if {[llength $tiles] != 8} {
 foreach tile $tiles {
   read_spef -path $tile [need $tile_out/parasitics/$spef_corner.spef]
 }
+
+set ::MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+set_propagated_clock [all_clocks]
+# The SRAMs have only a typical view; the tile's constraints derate them 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
 # Paths by class: inside one tile, cluster to tile, tile to cluster, the cluster alone, and paths
 # from or to a cluster port. Port budgets count from the mean clock arrival at all registers of the

@@ -6,17 +6,21 @@ set block [ord::get_db_block]
 file mkdir $::env(ECO_RESULTS)
 
 # constraints and parasitics as at sign-off
+# The parasitics come first: the port budgets count from the register of mean clock arrival, which
+# the SDC picks when it is read. Read before the SPEF, it picked another register than sign-off's,
+# and the cluster's ECO saw +5.8 ps where sign-off and the final report read -4.8 ps on one output
+# (a dry run of make signoff at 18a7884: u_tile_4/scan_out[0] to scan_out[16], func, SS).
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M5
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 # ECO_MODE names the mode that the repair meets, where it is not the flow's own.
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
   set ::env(MODE) $::env(ECO_MODE)
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 
 # clock balance by Vt swaps, which keep every wire (ECO_CLOCK_TCL sets ::clock_swaps)
 set ::clock_swaps 0

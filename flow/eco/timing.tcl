@@ -5,14 +5,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TIMING_ODB)
+# Parasitics before constraints, since the port budgets count from the register that the SDC picks
+# by its clock arrival when it is read (flow/common/eco.tcl).
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(TIMING_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(TIMING_SPEF)
 }
 set ::report_stage $::env(TIMING_STAGE)
 source $::env(COMMON_FLOW)/timing_report.tcl
