@@ -454,6 +454,17 @@ logic, without SRAMs or tiles.
      - 0
      -
      - :doc:`eco-repair-1`
+   * - dry-run-1
+     - both and ``bp_cluster_eco``
+     - 700e17d, then 18a7884 to 1ac2d0f (restarted twice), from an empty build
+     - ``make signoff`` with ``--record``: tile PASS, cluster and ``bp_cluster_eco`` FAIL on slack only
+     - tile +184.5, cluster -4.8, ECO -2.6
+     - cluster -4.8, ECO -2.6
+     - tile +3.0, cluster +3.7, ECO +3.7
+     - 0
+     - 0
+     - cluster 5,125
+     - :doc:`dry-run-1`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.

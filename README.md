@@ -34,8 +34,16 @@ toward release 1.2, which has not been made yet:
 
 The figures of the current design come from integration-1
 (`runs/integration-1.rst`), which ran these stages in a build seeded from
-scan-enable-1's routed levels, not from an empty build. The release run of
-1.2, one `make release-build` from an empty build, is the next step.
+scan-enable-1's routed levels, from eco-repair-1 (`runs/eco-repair-1.rst`),
+which repaired both ECOs' misses on that build, and from dry-run-1
+(`runs/dry-run-1.rst`), a rehearsal of the release run: one `make signoff
+SIGNOFF_RECORD=--record` from an empty build, restarted twice on the way as
+its record says. In dry-run-1 the tile signed off (SIGNOFF PASS, 28 checks)
+and every own layout check passed; the cluster failed `slack` by 4.8 ps on
+one output, which the timing ECO missed because it read its constraints
+before its parasitics (fixed in 6906ebb: on a copy of that cluster the
+fixed ECO took the path to +22.4 ps in its final report; not yet in a whole run). The release run of 1.2, one `make release-build`
+from an empty build, is the next step.
 
 ## Targets and results
 
@@ -47,6 +55,7 @@ the last rows are the functional ECO's.
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | tile PASS (28 checks), cluster PASS (29 checks); PASS at the release bars | release-2 |
+| sign-off verdict, current design | SIGNOFF PASS | tile PASS (28 checks); cluster FAIL on `slack` only (-4.8 ps, one output; fixed since, not rerun) | dry-run-1 |
 | worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-2 |
 | worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-2 |
 | worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3); +7.2 ps with the `scan_en` tree | release-2, integration-1 |
@@ -88,9 +97,19 @@ the last rows are the functional ECO's.
 
 Open items, each in `signoff/pending` or in its run record:
 
-- Release 1.2 is not made. No `make signoff` from an empty build has run
-  with the changes since release 1.1; integration-1 ran their stages one by
-  one in a seeded build.
+- Release 1.2 is not made. dry-run-1 ran `make signoff` from an empty
+  build with the changes since release 1.1, restarted twice (its record
+  says where); the cluster failed `slack` by 4.8 ps on one output,
+  `u_tile_4/scan_out[0]` to `scan_out[16]`. The timing ECO had judged the
+  output budget from another reference register, since it read the SDC
+  before the SPEF. 6906ebb reads the SPEF first (also in the ECO's timing
+  report and flat timing); on a copy of dry-run-1's cluster the ECO then saw
+  the miss and repaired it by sizing (the final report then gave +22.4 ps at SS; sign-off did not run on that copy). No whole run has shown
+  the fix, and the functional ECO has not run on a base with it.
+- From dry-run-1's parts, `make release-build` takes about five hours and
+  `make release-signoff` about 65 minutes more, so the two do not fit in one
+  six-hour stretch; the release commit, with the records that
+  `release-build` writes, comes between them.
 - The tile's one scan input over the slew limit in integration-1 (332.9 ps
   against 320 ps at SS) and the functional ECO's setup miss (-67.9 ps) are
   repaired by the ECO stages themselves since eco-repair-1
@@ -200,7 +219,11 @@ bad inputs.
 `signoff run` writes into `build/signoff/NAME`. A whole run took 16
 minutes for the tile (`-j 4`) and 33 for the cluster (`-j 10`) in
 closure-1, most of it DRC. The flow from an empty build took about 37 minutes for the tile
-and 70 for the cluster to its final report, at 8 and 12 threads.
+and 70 for the cluster to its final report, at 8 and 12 threads. In dry-run-1, `make signoff` from an empty build at 10, 12 and 12
+threads (tile, cluster, functional ECO) took about 83 minutes for the tile
+with its timing ECO, 70 for the cluster, 57 for the functional ECO and 52
+for its sign-off, with the other parts beside them: about five hours in all
+(`runs/dry-run-1.rst`, which also gives each part).
 
 ## Layout of the repository
 
