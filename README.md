@@ -121,6 +121,10 @@ Open items, each in `signoff/pending` or in its run record:
   on a net that it did not touch; the stage then runs again in a new session
   with that net rerouted too. The tile's timing ECO needed this once in
   eco-repair-1, which costs it a second route.
+- The timing ECO writes its router DRC report (`6_eco_drc.rpt`) into the
+  route's reports folder rather than its own.
+- `runs/signoff.csv` holds release-2's rows and none yet for
+  `bp_cluster_eco`; the release run's `--record` writes them.
 - The frozen check of `bp_cluster_eco` needs an exception for every base
   cell that the ECO's sweep removes, since sign-off counts a removed cell as a
   moved one. The ECO writes that list (`signoff/bp_cluster_eco.frozen.toml`),
