@@ -130,7 +130,7 @@
 +`ifdef SUBIMAGES_PRESET
 +  // SUBIMAGES is preset by a deposit into the counter of the RTL, because counting
 +  // into bit 16 would take 65,536 subimages. Only a build with SUBIMAGES_PRESET
-+  // reaches inside the design, and it runs on the RTL alone (tests/subimages).
++  // reaches inside the design, and it runs on the RTL alone (tests/eco_bench).
 +  task automatic preset_subimages(logic [31:0] value);
 +    @(negedge clk);
 +    dut.u_regs.subimages <= value;

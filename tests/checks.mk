@@ -211,7 +211,7 @@ xcheck-eco:
 	  bash $(CHECKS_ROOT)/tests/xcheck/run.sh -DCHECK_CYCLES=$(XCHECK_ECO_CYCLES)
 
 subimages-eco:
-	bash $(CHECKS_ROOT)/tests/subimages/run.sh
+	bash $(CHECKS_ROOT)/tests/eco_bench/run.sh subimages
 
 # The cluster's own layout checks again on the functional ECO's layout, and on its sign-off
 ECO_LAYOUT_CHECKS = notch-eco vt-share-eco chain-length-eco clock-offset-eco bp_cluster_eco-clock-slew \
@@ -248,6 +248,6 @@ eco-faults: scan-shift-eco
 	test $$(grep -c "^PASS  chain" $(FAULTS)/eco/scan.log) -eq 37
 	$(call must_fail,XCHECK_OUT=$(FAULTS)/eco/xcheck_work XCHECK_NETLISTS="$(XCHECK_ECO_NETLIST) $(FINAL_TILE_NETLIST)" \
 	  bash $(CHECKS_ROOT)/tests/xcheck/run.sh -DRESET_CYCLES=0 -DCHECK_CYCLES=$(XCHECK_ECO_CYCLES),eco/xcheck,^FAIL .* is unknown from)
-	$(call must_fail,SUBIMAGES_OUT=$(FAULTS)/eco/subimages_work bash $(CHECKS_ROOT)/tests/subimages/run.sh \
-	  --rtl $(CHECKS_ROOT)/rtl,eco/subimages,SUBIMAGES carry from bit 15: read 00000000)
+	$(call must_fail,ECO_BENCH_OUT=$(FAULTS)/eco/subimages_work bash $(CHECKS_ROOT)/tests/eco_bench/run.sh \
+	  --rtl $(CHECKS_ROOT)/rtl subimages,eco/subimages,SUBIMAGES carry from bit 15: read 00000000)
 	@echo "each ECO check failed on its bad input"
