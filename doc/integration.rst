@@ -162,9 +162,10 @@ Clocks and port timing
 ----------------------
 
 ``clk`` (943 ps) and ``reg_clk`` (5 ns) are asynchronous, and both enter on
-the left edge. Every port faces a register inside the cluster with no logic in
-between, apart from the AND of ``sino_ready`` and ``reg_ack`` with their
-synchronized reset.
+the left edge. The two clocks may have any phase relation to each other. Only
+these periods are specified. Every port faces a register inside the cluster
+with no logic in between, apart from the AND of ``sino_ready`` and ``reg_ack``
+with their synchronized reset.
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +294,11 @@ must run while its reset is low.
    * - both
      - 4 cycles of each clock, overlapping
 
-Neither reset needs the other, and the register port recovers from either
-alone. Both are timed to their first synchronizer stage within two core
-periods (1,886 ps) of the port, with hold left unchecked.
+After power-up and after scan shift, both resets must be asserted, each for
+at least its minimum length with its clock running, before either port is
+used. After that, neither reset needs the other, and the register port
+recovers from either alone. Both are timed to their first synchronizer stage
+within two core periods (1,886 ps) of the port, with hold left unchecked.
 
 Scan
 ----

@@ -236,14 +236,18 @@ Any order of tiles is allowed; the throughput figures assume the rotation 0,
 1, ..., 7, 0, ... with one subimage per tile per batch.
 
 The cluster forwards the first beat of a subimage only when its tile has
-buffer A free and no angle commit is pending (see "Angle commit"). A beat for a
-busy tile therefore waits at the head of the port buffer, and ``sino_ready``
-falls once the buffer is full. The other 191 beats follow without a further
-check.
+buffer A free, its ``TILE_ENABLE`` bit is 1 and no angle commit is pending
+(see "Angle commit"). A first beat for a busy tile therefore waits at the head
+of the port buffer, and ``sino_ready`` falls once the buffer is full. A first
+beat for a disabled tile waits there in the same way, until the bit is set
+again. The other 191 beats follow without a further check.
 
 Order errors. The port expects ``(view, beat)`` to count 0,0 to 31,5 and the
 tile tag to stay the same through a subimage. A beat that breaks this order is
-discarded and sets ``ERROR.ORDER``. Once that bit is set, the port discards
+discarded and sets ``ERROR.ORDER``. The order is checked at the head of the
+port buffer, so beats ahead of a bad beat are handled as usual, and
+``ERROR.ORDER`` is set one cycle after the bad beat reaches the head. Once
+that bit is set, the port discards
 every beat until ``rst_n``, because the tiles' buffers can no longer be
 trusted. The beat is still accepted (``sino_ready`` behaves as usual), so the
 front-end never hangs on a bad stream.
@@ -307,8 +311,10 @@ and holds all four until it sees ``reg_ack`` high at a rising edge of
 ``reg_clk``; that edge completes the transfer. ``reg_ack`` is high for exactly
 one cycle, and for a read ``reg_rdata`` is valid in that cycle. ``reg_req``
 may stay high into the next cycle for a new request. The access itself is
-made in the core clock domain, so a transfer takes about ten ``reg_clk``
-cycles. Byte addresses must be multiples of 4; bits ``[1:0]`` are ignored.
+made in the core clock domain. A transfer completes within eight ``reg_clk``
+cycles of the cycle in which ``reg_req`` is presented, while the core is out
+of reset. Byte addresses must be multiples of 4; bits ``[1:0]`` are ignored.
+``reg_clk`` may stop while no transfer is in progress.
 
 A request is carried to the core domain only while both domains are out of
 reset. While ``rst_n`` is asserted a request waits; it is completed after the
@@ -355,7 +361,9 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - [7:0] tile busy
+     - [7:0] tile ``t`` holds a subimage (as its ``st_busy``). A first
+       beat waiting at the port and pixels in the spine's buffers do not
+       count. ``SUBIMAGES`` confirms that a subimage has left.
    * - 0x018
      - ``ERROR``
      - RO
@@ -369,6 +377,7 @@ Registers
      - [31:0] subimages whose last pixel beat has left the cluster, wrapping
        from 0xFFFFFFFF to 0
 
+Bits outside a register's fields read 0, and writes to them are ignored.
 Reads of an unlisted address return 0, writes to it are ignored, and both are
 acknowledged. Writes to RO registers are ignored. The reset value of
 ``ANGLE_STEP`` (0x0400, 5.625 degrees) spreads the 32 views over a half turn,
@@ -391,8 +400,8 @@ commits the reset values by itself. A write to ``COMMIT`` starts a commit:
    that has buffer A free. Beats of a subimage already started still flow.
 2. When no beat is in the distribution pipeline and every tile is idle
    (``STATUS`` reads 0), the angle unit copies ``ANGLE_START`` and
-   ``ANGLE_STEP`` and broadcasts all 60 entries to the tiles (about 1,100
-   cycles).
+   ``ANGLE_STEP`` and broadcasts all 60 entries to the tiles. The broadcast
+   takes about 970 cycles, 960 of them in the CORDIC.
 3. The port then releases first beats again.
 
 So every subimage is computed with the angles in force when its first beat
@@ -429,8 +438,8 @@ takes effect three edges after the raw reset changes, in both directions.
        first beats.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the register port returns to idle and ``reg_ack`` falls at the first
-       ``reg_clk`` edge that sees the reset. The core domain and the registers
+     - the register port returns to idle and ``reg_ack`` falls just after
+       the third ``reg_clk`` edge after the reset falls. The core domain and the registers
        are untouched. A request in flight is abandoned; if it had reached the
        core, a write has been made.
    * - both
@@ -446,10 +455,15 @@ domain's contents (a register write may have been made), since the logic
 behind the port is reset at the next edge. No transfer completes after it
 until the reset has ended. ``pix_valid`` falls with ``sino_ready``.
 
+After power-up and after scan shift, both resets must be asserted, each for
+at least its minimum length with its clock running, before either port is
+used. The register port's request flops are not defined until ``reg_rst_n``
+has been asserted, and after a shift every flop holds shifted data.
+
 After release, ``sino_ready`` rises at the third ``clk`` edge, so a beat
 presented in the first cycle after release is taken at the fourth edge. First
-beats then wait at the port until the reset angles have been broadcast (about
-1,010 cycles). A request presented in the first ``reg_clk`` cycle after
+beats then wait at the port until the reset angles have been broadcast (see
+"Angle commit"). A request presented in the first ``reg_clk`` cycle after
 ``reg_rst_n`` is released is served. The core domain takes no register request
 while ``reg_rst_n`` is asserted, which it sees through a synchronizer of its
 own, so a request captured while the register side leaves reset is never
@@ -580,9 +594,8 @@ Between beats, ``px_data``, ``px_y``, ``px_x`` and ``px_last`` hold the last
 beat sent (their value before the first beat after reset is not defined).
 
 Timing bounds. A tile's status follows its cause within four cycles:
-``st_busy`` rises within four cycles of the first load beat or of the
-``in_free`` pulse that opens a load, and falls within four cycles of the last
-pixel beat of an idle tile; ``st_error`` rises within four cycles of its
+``st_busy`` rises within four cycles of the first load beat, and falls
+within four cycles of the last pixel beat of an idle tile; ``st_error`` rises within four cycles of its
 cause. ``in_free`` comes within eight cycles of pass 3's last read of buffer A
 (or of the end of reset, or of ``cfg_enable`` rising with a pulse withheld).
 Once a subimage's backprojection has started, a tile that holds a credit
