@@ -20,6 +20,14 @@ ANGLE_SETS = [
     (0xF000, 0x0800, "wraps through the full turn"),
 ]
 
+# Sets that step clockwise (ANGLE_STEP 0x8000 and above) follow as sets 6 on,
+# in files of their own. The benches in tb/ read angle_sets.hex and pixels.hex
+# into arrays of exactly 6 sets, and Verilator stops on a file longer than its
+# array.
+CLOCKWISE_SETS = [
+    (0xBE39, 0xFC00, "clockwise, -5.625 degrees a view from 267.5 degrees"),
+]
+
 # Centre (x, y) and semi-axes in pixels, rotation in degrees, density
 PHANTOM = [
     (0.0, 0.0, 13.0, 10.0, 15.0, 1.0),
@@ -99,6 +107,16 @@ def hex_lines(values, digits):
     return [HEADER] + ["%0*x" % (digits, value) for value in values]
 
 
+def set_lines(sets):
+    return hex_lines([(start << 16) | step for start, step, _ in sets], 8)
+
+
+def pixel_lines(sets, sinos):
+    tables = [hbp.angle_table(start, step) for start, step, _ in sets]
+    return hex_lines([hbp.pixel_word(beat) for table in tables for sino in sinos
+                      for beat in hbp.tile(sino, table)], 20)
+
+
 def build():
     tables = [hbp.angle_table(start, step) for start, step, _ in ANGLE_SETS]
     sinos = [sino for _, sino in SUBIMAGES]
@@ -107,12 +125,13 @@ def build():
         assert all(-32768 <= value <= 32767 for view in sino for value in view)
 
     files = {}
-    files["angle_sets.hex"] = hex_lines([(start << 16) | step for start, step, _ in ANGLE_SETS], 8)
+    files["angle_sets.hex"] = set_lines(ANGLE_SETS)
     files["angles.hex"] = hex_lines([((cos & 0xFFFF) << 16) | (sin & 0xFFFF)
                                      for table in tables for cos, sin in table], 8)
     files["sino.hex"] = hex_lines([beat for sino in sinos for beat in hbp.sino_beats(sino)], 32)
-    files["pixels.hex"] = hex_lines([hbp.pixel_word(beat) for table in tables for sino in sinos
-                                     for beat in hbp.tile(sino, table)], 20)
+    files["pixels.hex"] = pixel_lines(ANGLE_SETS, sinos)
+    files["clockwise_sets.hex"] = set_lines(CLOCKWISE_SETS)
+    files["clockwise_pixels.hex"] = pixel_lines(CLOCKWISE_SETS, sinos)
 
     lines = [
         "Test cases for bp_tile and the cluster's angle unit.",
@@ -128,10 +147,18 @@ def build():
             256 * len(ANGLE_SETS) * len(SUBIMAGES)),
         "                set a and subimage s at (a*%d + s)*256" % len(SUBIMAGES),
         "",
+        "The clockwise sets follow as sets %d on, in files of their own, because" % len(ANGLE_SETS),
+        "benches that size their arrays for the files above must still read them:",
+        "",
+        "clockwise_sets.hex    %d line%s {start[15:0], step[15:0]}, set %d + c at c" % (
+            len(CLOCKWISE_SETS), "" if len(CLOCKWISE_SETS) == 1 else "s", len(ANGLE_SETS)),
+        "clockwise_pixels.hex  %d lines as pixels.hex," % (256 * len(CLOCKWISE_SETS) * len(SUBIMAGES)),
+        "                      set %d + c and subimage s at (c*%d + s)*256" % (len(ANGLE_SETS), len(SUBIMAGES)),
+        "",
         "Angle sets (start, step):",
     ]
     lines += ["  %d  0x%04X 0x%04X  %s" % (a, start, step, text)
-              for a, (start, step, text) in enumerate(ANGLE_SETS)]
+              for a, (start, step, text) in enumerate(ANGLE_SETS + CLOCKWISE_SETS)]
     lines += ["", "Subimages:"]
     lines += ["  %2d  %s" % (s, text) for s, (text, _) in enumerate(SUBIMAGES)]
 
@@ -140,7 +167,7 @@ def build():
 
 
 def dump(angle_set, subimage):
-    start, step, _ = ANGLE_SETS[angle_set]
+    start, step, _ = (ANGLE_SETS + CLOCKWISE_SETS)[angle_set]
     table = hbp.angle_table(start, step)
     sino = SUBIMAGES[subimage][1]
 

@@ -40,6 +40,8 @@ def signed(value, bits):
 # Angle unit
 
 def angle_phase(start, step, level, index):
+    # ANGLE_STEP is signed, from -180 to just under +180 degrees
+    step = signed(step, 16)
     return (2 * start + ((1 << level) - 1) * step + index * (2 << level) * step) % (1 << 17)
 
 

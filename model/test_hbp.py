@@ -11,10 +11,11 @@ import gen_cases
 import hbp
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+SETS = gen_cases.ANGLE_SETS + gen_cases.CLOCKWISE_SETS
 
 
 def tables(model):
-    return [model.angle_table(start, step) for start, step, _ in gen_cases.ANGLE_SETS]
+    return [model.angle_table(start, step) for start, step, _ in SETS]
 
 
 # Angle unit
@@ -25,17 +26,46 @@ def test_atan_constants(model=hbp):
 
 
 def test_phases_midway(model=hbp):
-    for start, step, _ in gen_cases.ANGLE_SETS:
+    for start, step, _ in SETS:
         for i in range(32):
             assert model.angle_phase(start, step, 0, i) == (2 * (start + i * step)) % (1 << 17)
         for level in range(1, 4):
-            half = (step << (level - 1)) % (1 << 17)
+            half = (model.signed(step, 16) << (level - 1)) % (1 << 17)
             for i in range(32 >> level):
                 phase = model.angle_phase(start, step, level, i)
                 below = model.angle_phase(start, step, level - 1, 2 * i)
                 above = model.angle_phase(start, step, level - 1, 2 * i + 1)
                 assert (phase - below) % (1 << 17) == half, (start, step, level, i)
                 assert (above - phase) % (1 << 17) == half, (start, step, level, i)
+
+
+def test_signed_step(model=hbp):
+    # Level 1, view 0 of the clockwise set lies between 267.5 and 261.9 degrees
+    phase = model.angle_phase(0xBE39, 0xFC00, 1, 0)
+    assert phase == 0x17872, hex(phase)
+    assert model.angle_table(0xBE39, 0xFC00)[32] == (-1517, -16313), model.angle_table(0xBE39, 0xFC00)[32]
+
+    # Every level view lies at the mean angle of the level-0 views beneath it
+    # when ANGLE_STEP is read as -180 to +180 degrees.
+    unit = 360.0 / (1 << 16)
+    steps = [(start, step) for start, step, _ in SETS]
+    steps += [(0x0123, step) for step in range(0x8000, 0x10000, 0x0111)] + [(0x0123, 0xFFFF)]
+    for start, step in steps:
+        turn = (step - (1 << 16) if step >= 0x8000 else step) * unit
+        for level in range(4):
+            for i in range(32 >> level):
+                first = i << level
+                mean = start * unit + turn * (first + ((1 << level) - 1) / 2)
+                angle = model.angle_phase(start, step, level, i) * unit / 2
+                assert abs((angle - mean + 180) % 360 - 180) < 1e-9, (hex(start), hex(step), level, i, angle, mean)
+
+    # Steps below 0x8000 keep their phases
+    ends = [(level, i) for level in range(4) for i in (0, (32 >> level) - 1)]
+    for step in range(0x8000):
+        for level, i in ends:
+            unsigned = (2 * 0xBE39 + ((1 << level) - 1) * step + i * (2 << level) * step) % (1 << 17)
+            assert model.angle_phase(0xBE39, step, level, i) == unsigned, (hex(step), level, i)
+    return "%d step values, clockwise level-1 view 0 at phase 0x%05X" % (len(steps) + 0x8000, phase)
 
 
 def test_cordic_error(model=hbp):
@@ -146,7 +176,7 @@ def test_position_bounds(model=hbp):
 def test_float_cross_check(model=hbp):
     # A floating-point rewrite with every rounding switched on must agree exactly
     count = 0
-    for start, step, _ in gen_cases.ANGLE_SETS:
+    for start, step, _ in SETS:
         table = model.angle_table(start, step)
         quantized = [(cos / 16384, sin / 16384) for cos, sin in table]
         for s in (0, 11, 13, 14, 15):
@@ -168,6 +198,7 @@ def test_phantom_accuracy(model=hbp):
 CHECKS = [
     test_atan_constants,
     test_phases_midway,
+    test_signed_step,
     test_packing,
     test_pixel_order,
     test_constant_sinograms,
@@ -203,6 +234,7 @@ MUTATIONS = [
     ("CORDIC gain off by 0.25%", "CORDIC_GAIN = 159188", "CORDIC_GAIN = 159588"),
     ("CORDIC arctangent typo", "10417, 5213", "10471, 5213"),
     ("level phase offset", "((1 << level) - 1) * step", "(1 << level) * step"),
+    ("ANGLE_STEP taken unsigned", "    step = signed(step, 16)\n", ""),
     ("fraction from the wrong bits", "(position >> 6) & 255", "(position >> 5) & 255"),
     ("interpolation rounds toward zero",
      "(((samples[i + 1] - samples[i]) * f) >> 8)", "int((samples[i + 1] - samples[i]) * f / 256)"),
