@@ -22,6 +22,7 @@ cases:
 
 model-check:
 	$(PYTHON) model/test_hbp.py
+	$(PYTHON) model/accuracy.py --check
 
 # function checks of signoff
 bench:
@@ -86,6 +87,7 @@ ci-function:
 	@$(CI_STEP); \
 	step model-cases $(PYTHON) model/gen_cases.py --check && \
 	step model-tests $(PYTHON) model/test_hbp.py && \
+	step model-accuracy $(PYTHON) model/accuracy.py --check && \
 	step tile-function signoff run signoff/bp_tile.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_tile && \
 	step cluster-function signoff run signoff/bp_cluster.toml --only lock,design,bench,coverage,mutants \

@@ -41,7 +41,7 @@ computed with one rounding switched on at a time: the CORDIC's Q2.14 angles,
 positions truncated to an 8-bit (or, for comparison, 6-bit) fraction, and the
 floor of every interpolation step and LSB drop. With all of them switched on,
 this floating-point rewrite matches the bit-exact model on every pixel, which
-``model/test_hbp.py`` checks on 30 cases.
+``model/test_hbp.py`` checks on 35 cases.
 
 Errors are taken over the 1,024 pixels and given in LSB of the 16-bit pixel,
 and as a percentage of the range (maximum minus minimum) of the direct image.
@@ -114,9 +114,11 @@ direct image spans 18,605 LSB:
      - 0.022%
 
 The same script also runs ``ANGLE_STEP`` 0x0200, which spreads the views over
-87 degrees, and a case with every view at 25.6 degrees (``ANGLE_START``
-0x1234, ``ANGLE_STEP`` 0), where a child view merges two parent views at the
-same angle:
+87 degrees, a case with every view at 25.6 degrees (``ANGLE_START`` 0x1234,
+``ANGLE_STEP`` 0), where a child view merges two parent views at the same
+angle, and a clockwise run. That run starts at 267.5 degrees (``ANGLE_START``
+0xBE39) and steps by -5.625 degrees (``ANGLE_STEP`` 0xFC00), and its mirror
+takes the same 32 views counter-clockwise from ``ANGLE_START`` 0x4239:
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +139,23 @@ same angle:
      - 27,994
      - 382.4 / 1,699.7
      - 16.7 / 55.3
+   * - START 0xBE39, STEP 0xFC00
+     - 18,682
+     - 176.5 / 673.8
+     - 8.2 / 25.6
+   * - START 0x4239, STEP 0x0400
+     - 18,682
+     - 176.5 / 673.8
+     - 8.2 / 25.6
+
+The clockwise run and its mirror agree in every figure. Their level views are
+the same angles, and each pass merges the same pairs of views in the opposite
+order, which leaves every sum unchanged, so the pixels are identical and only
+the floating-point sums of the direct image differ (by about 1e-11 LSB).
+``python3 model/accuracy.py --check`` fails when the clockwise run's total
+error exceeds its mirror's by more than 0.01 points of the range. That margin
+is far above the rounding, and far below the 51 points that a step taken as
+unsigned costs, since it puts every view of levels 1 to 3 half a turn away.
 
 Fixed point
 -----------
@@ -191,9 +210,10 @@ Running the checks
 .. code-block:: sh
 
    python3 model/accuracy.py          # figures on this page, about 1 s
+   python3 model/accuracy.py --check  # fails if the clockwise run is worse than its mirror
    python3 model/gen_cases.py         # rewrites tests/cases/
    python3 model/gen_cases.py --check # fails if tests/cases/ differs from the model
-   python3 model/test_hbp.py          # self-checks of the model, about 12 s
+   python3 model/test_hbp.py          # self-checks of the model, about 17 s
 
 ``python3 model/gen_cases.py --dump SET SUBIMAGE`` prints the angle table,
 every view of every level and the pixel beats of one case, which helps to

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Error of the tile's fixed-point hierarchical backprojection on the phantom."""
 
+import argparse
 import math
 import sys
 
@@ -120,10 +121,53 @@ RUNS = [
     (0x0000, 0x0400, "reset values, 32 views over 180 degrees"),
     (0x0000, 0x0200, "32 views over 90 degrees"),
     (0x1234, 0x0000, "every view at 25.6 degrees"),
+    (0xBE39, 0xFC00, "clockwise, 32 views from 267.5 down to 93.1 degrees"),
+    (0x4239, 0x0400, "the same views counter-clockwise"),
 ]
+
+# The clockwise run and its mirror give the same pixels, and their direct
+# images differ only in the order of the floating-point sums, by about 3e-16
+# points of range. The tolerance of 0.01 points (about 2 LSB RMS) covers that
+# with a wide margin, and a level view half a turn away costs over 50 points.
+CLOCKWISE = (0xBE39, 0xFC00)
+MIRROR = ((0xBE39 - 31 * 0x0400) % (1 << 16), 0x0400)
+TOLERANCE = 0.01
+
+
+def total_error(start, step):
+    sino = gen_cases.phantom(start, step)
+    fixed = hbp.image(hbp.tile(sino, hbp.angle_table(start, step)))
+    rms, _, _, span = compare(fixed, direct(sino, exact_table(start, step)))
+    return 100 * rms / span
+
+
+def check():
+    views = [sorted(hbp.angle_phase(start, step, 0, index) for index in range(hbp.VIEWS))
+             for start, step in (CLOCKWISE, MIRROR)]
+    if views[0] != views[1]:
+        print("FAIL the clockwise run and its mirror do not have the same 32 views")
+        return 1
+
+    clockwise = total_error(*CLOCKWISE)
+    mirror = total_error(*MIRROR)
+    runs = "START 0x%04X, STEP 0x%04X against START 0x%04X, STEP 0x%04X" % (CLOCKWISE + MIRROR)
+    if clockwise > mirror + TOLERANCE:
+        print(f"FAIL clockwise total error {clockwise:.3f}% RMS of range is above the counter-clockwise "
+              f"{mirror:.3f}% by more than {TOLERANCE} points ({runs})")
+        return 1
+    print(f"PASS clockwise total error {clockwise:.3f}% RMS of range, counter-clockwise {mirror:.3f}%, "
+          f"difference {clockwise - mirror:.1e} points ({runs})")
+    return 0
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true",
+                        help="fail if the clockwise run is less accurate than its mirror")
+    args = parser.parse_args()
+    if args.check:
+        return check()
+
     for start, step, text in RUNS:
         print(f"phantom, START 0x{start:04X}, STEP 0x{step:04X} ({text})")
         results = run(start, step)
