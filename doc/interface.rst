@@ -21,9 +21,12 @@ Number formats
    * - pixel
      - 16-bit two's complement
      - mean of the 32 views' backprojection, see "Pixel values"
-   * - angle register (``ANGLE_START``, ``ANGLE_STEP``)
+   * - ``ANGLE_START``
      - 16-bit unsigned fraction of a turn
      - 0x10000 would be 360 degrees; 0x4000 is 90 degrees
+   * - ``ANGLE_STEP``
+     - 16-bit two's complement fraction of a turn
+     - -180 to just under +180 degrees; 0xFC00 is -5.625 degrees
    * - level-view phase
      - 17-bit unsigned fraction of a turn
      - internal to the angle unit
@@ -58,7 +61,7 @@ units of 2^-17 turn, is::
 
     phase(l, i) = (2*START + (2^l - 1)*STEP + i * 2^(l+1) * STEP) mod 2^17
 
-so that a level-``l`` view lies midway between the two level-``l-1`` views that
+where ``STEP`` is taken as signed (0xFC00 is -1024), so that a level-``l`` view lies midway between the two level-``l-1`` views that
 it merges. The angle unit turns each phase into cos and sin with a 16-step
 rotation CORDIC:
 
@@ -345,7 +348,7 @@ Registers
      - ``ANGLE_STEP``
      - RW
      - 0x0400
-     - [15:0] angle between level-0 views
+     - [15:0] angle between level-0 views, signed
    * - 0x00C
      - ``COMMIT``
      - RW
