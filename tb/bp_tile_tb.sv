@@ -907,8 +907,8 @@ module bp_tile_tb;
     for (int e = 0; e < ANGLE_ENTRIES; e++) begin
       level = e < 32 ? 0 : e < 48 ? 1 : e < 56 ? 2 : 3;
       index = e - LEVEL_BASE[level];
-      phase = 2 * longint'(start) + ((1 << level) - 1) * longint'(step_angle)
-              + index * (2 << level) * longint'(step_angle);
+      phase = 2 * longint'(start) + ((1 << level) - 1) * longint'($signed(step_angle))
+              + index * (2 << level) * longint'($signed(step_angle));
       angle_rom[set_index * ANGLE_ENTRIES + e] = cordic(17'(phase));
     end
   endfunction
