@@ -104,7 +104,8 @@ ci-eco: ci-eco-source
 	@$(CI_STEP); \
 	step eco-function signoff run signoff/bp_cluster_eco.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_cluster_eco && \
-	step eco-subimages $(MAKE) -f tests/checks.mk subimages-eco
+	step eco-subimages $(MAKE) -f tests/checks.mk subimages-eco && \
+	step eco-read-reset $(MAKE) -f tests/checks.mk read-reset-eco
 
 # The tile's flow to detailed placement, then the steps on its results. The flow's own makes keep
 # -j1, so the stock flow runs one stage at a time as before. The checks after global placement read

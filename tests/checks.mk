@@ -194,14 +194,15 @@ drc-markers-faults:
 	@echo "the marker count failed on each bad report"
 
 # The functional ECO of the cluster, with the tiles as released: scan shift through its database,
-# a four-state reset simulation of its netlist, and the preset test of SUBIMAGES on its RTL
+# a four-state reset simulation of its netlist, the preset test of SUBIMAGES and the hold register
+# watch of a read across rst_n on its RTL
 FUNCTION_ECO_WORK ?= $(CHECKS_ROOT)/build/bp_cluster_eco
 SCAN_ECO_ODB ?= $(FUNCTION_ECO_WORK)/results/8_function_eco.odb
 SCAN_ECO_REPORT ?= $(FUNCTION_ECO_WORK)/reports/scan_chains.txt
 XCHECK_ECO_NETLIST ?= $(FUNCTION_ECO_WORK)/results/8_function_eco.v
 XCHECK_ECO_CYCLES ?= 400
 
-.PHONY: scan-shift-eco xcheck-eco subimages-eco eco-faults
+.PHONY: scan-shift-eco xcheck-eco subimages-eco read-reset-eco eco-faults
 scan-shift-eco:
 	$(SCAN_SHIFT) --netlist $(SCAN_ECO_ODB) --netlist $(SCAN_TILE_ODB) --top bp_cluster \
 	  --report $(SCAN_ECO_REPORT) --tile-report $(SCAN_TILE_REPORT) --work $(CHECKS_WORK)/scan_eco
@@ -213,9 +214,12 @@ xcheck-eco:
 subimages-eco:
 	bash $(CHECKS_ROOT)/tests/eco_bench/run.sh subimages
 
+read-reset-eco:
+	bash $(CHECKS_ROOT)/tests/eco_bench/run.sh read_reset
+
 # The cluster's own layout checks again on the functional ECO's layout, and on its sign-off
 ECO_LAYOUT_CHECKS = notch-eco vt-share-eco chain-length-eco clock-offset-eco bp_cluster_eco-clock-slew \
-  bp_cluster_eco-scan-enable scan-shift-eco xcheck-eco subimages-eco
+  bp_cluster_eco-scan-enable scan-shift-eco xcheck-eco subimages-eco read-reset-eco
 ECO_SIGNOFF_CHECKS = ir-split-eco bp_cluster_eco-flat
 .PHONY: notch-eco vt-share-eco chain-length-eco clock-offset-eco ir-split-eco
 
@@ -236,8 +240,9 @@ ir-split-eco:
 	  --cluster $(SIGNOFF_OUT)/bp_cluster_eco/report.json
 
 # Each must fail on a bad input: the netlist that scan-shift-eco wrote with one spine flop out of
-# its chain, the ECO's netlist simulated without its resets, and the preset test on the released
-# RTL, whose SUBIMAGES has 16 bits.
+# its chain, the ECO's netlist simulated without its resets, the preset test on the released
+# RTL, whose SUBIMAGES has 16 bits, and the read across rst_n on the released RTL, whose core reset
+# clears ack_level and so lets the core make the read again as the register side samples it.
 written_netlist = $(CHECKS_WORK)/scan_eco/$(notdir $(patsubst %/eco,%,$(patsubst %/results/,%,$(dir $(1)))))_$(basename $(notdir $(1))).v
 
 eco-faults: scan-shift-eco
@@ -250,4 +255,6 @@ eco-faults: scan-shift-eco
 	  bash $(CHECKS_ROOT)/tests/xcheck/run.sh -DRESET_CYCLES=0 -DCHECK_CYCLES=$(XCHECK_ECO_CYCLES),eco/xcheck,^FAIL .* is unknown from)
 	$(call must_fail,ECO_BENCH_OUT=$(FAULTS)/eco/subimages_work bash $(CHECKS_ROOT)/tests/eco_bench/run.sh \
 	  --rtl $(CHECKS_ROOT)/rtl subimages,eco/subimages,SUBIMAGES carry from bit 15: read 00000000)
+	$(call must_fail,ECO_BENCH_OUT=$(FAULTS)/eco/read_reset_work bash $(CHECKS_ROOT)/tests/eco_bench/run.sh \
+	  --rtl $(CHECKS_ROOT)/rtl read_reset,eco/read_reset,read_reset: rdata_hold changed to 00000400)
 	@echo "each ECO check failed on its bad input"
