@@ -1,6 +1,6 @@
 --- a/tb/bp_cluster_tb.sv
 +++ b/tb/bp_cluster_tb.sv
-@@ -1579,6 +1579,134 @@
+@@ -1579,6 +1579,142 @@
      check_read(ADDR_START, 32'h0, "ANGLE_START after a write dropped in both resets");
    endtask
  
@@ -14,6 +14,7 @@
 +  realtime hold_change_time = 0.0;
 +  int hold_violations = 0;
 +  int hold_near = 0;
++  int hold_samples = 0;
 +  int read_accesses = 0;
 +
 +  // The watch opens at the reg_clk edge at which the first stage of u_sync_ack
@@ -29,6 +30,7 @@
 +      if (hold_armed && dut.u_regs.port_rst_n && dut.u_regs.req_level && dut.u_regs.ack_seen) begin
 +        hold_armed = 1'b0;
 +        hold_sample_time = $realtime;
++        hold_samples++;
 +        if (hold_changed)
 +          hold_violation(hold_change_time);
 +      end
@@ -75,6 +77,7 @@
 +    real first_violation = -1.0;
 +    real last_violation = -1.0;
 +    int violations_before;
++    int samples_before;
 +    int violating_starts = 0;
 +    watchdog_cycles = 200000;
 +    power_on();
@@ -87,6 +90,7 @@
 +      read_accesses = 0;
 +      hold_armed = 1'b0;
 +      violations_before = hold_violations;
++      samples_before = hold_samples;
 +      fork
 +        reg_read(ADDR_STEP, data);
 +        begin
@@ -97,6 +101,10 @@
 +      join
 +      wait_cycles(20);
 +
++      // the probes must have seen this read
++      if (read_accesses == 0 || hold_samples != samples_before + 1)
++        fail($sformatf("read_reset: the probes saw %0d accesses and %0d sampling edges for the read at %0.2f ns",
++                       read_accesses, hold_samples - samples_before, start * STEP_NS));
 +      if (read_accesses > 1) begin
 +        twice++;
 +        if (first_twice < 0.0)
@@ -135,7 +143,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1598,6 +1726,9 @@
+@@ -1598,6 +1734,9 @@
        "pixstall": test_pixstall();
        "order": test_order();
        "registers": test_registers();
