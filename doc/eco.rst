@@ -5,21 +5,40 @@ After release 1.1 the block is frozen: ``rtl/`` equals the released RTL, and
 the scripts still rebuild the released database from it. A functional change
 asked for after that is made as an ECO on the routed cluster, so that the
 tiles, the floorplan, the clock tree and nearly every wire stay as signed off.
-The first such change widens ``SUBIMAGES`` from 16 to 32 bits
-(:doc:`interface`, "Registers"). This page describes how it is made, so that
-the next change can follow the same steps.
+The change now made has three parts, each a pair of patches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patches
+     - change
+   * - ``angle_step``
+     - ``top_angle`` takes ``ANGLE_STEP`` as a signed angle (:doc:`interface`,
+       "Level-view angles"), so a clockwise step puts every level 1 to 3 view
+       midway between the two views that it merges
+   * - ``read_reset``
+     - ``top_regs`` clears its acknowledge level only by the register port's
+       reset, so a read that meets a core reset is not made a second time
+       while the register side samples the hold register
+   * - ``subimages``
+     - ``SUBIMAGES`` is widened from 16 to 32 bits (:doc:`interface`,
+       "Registers")
+
+This page describes how the change is made, so that the next one can follow
+the same steps.
 
 What the ECO starts from
 ------------------------
 
 The base is the cluster as ``make`` builds it from the frozen RTL and scripts,
-through its timing ECO: ``build/bp_cluster/eco/results/7_timing_eco.*``. The
-change itself is a pair of patches in ``eco/``:
+through its timing ECO: ``build/bp_cluster/eco/results/7_timing_eco.*``. Each
+part of the change is a pair of patches in ``eco/``:
 
 * ``*_rtl.patch`` against ``rtl/``, the design change;
 * ``*_tb.patch`` against ``tb/``, the testbench change that checks it.
 
-``make bp_cluster_eco`` applies both to copies in
+``make bp_cluster_eco`` applies every pair, in the order of the file names,
+to copies in
 ``build/bp_cluster_eco/src/`` and runs every step below. Each step sits behind
 a content stamp, so a second call does nothing unless a patch, a script or
 the base has changed.
@@ -101,24 +120,27 @@ Its goals bound the change, derived from the patch:
      - 0
      - the base is locked
    * - ``cells_added``
-     - 30 to 184
+     - 30 to 191
      - 30 new flops (``SUBIMAGES[31:16]``, and ``rdata_hold`` and
        ``reg_rdata`` bits 24 to 26 and 28 to 31), about three gates a bit for
        the counter's upper half (48), two a bit for the read multiplexer over
        bits 31:16 (32), one hold multiplexer for each new ``rdata_hold`` and
-       ``reg_rdata`` flop (14) and one inverter at each new ``reg_rdata``
-       output (7), 131 in all, times 1.4
+       ``reg_rdata`` flop (14), one inverter at each new ``reg_rdata``
+       output (7) and at most three gates each for the new D logic of
+       ``level_step[16]`` and ``ack_level`` (6), 137 in all, and about ten
+       buffers on base nets that feed several of them, times 1.3
    * - ``cells_removed``
-     - 40
-     - the six tie cells of the constant ``reg_rdata`` bits, and at most three
+     - 46
+     - the six tie cells of the constant ``reg_rdata`` bits, at most three
        gates a bit of the old read logic of the nine changed ``rdata_hold``
-       bits, 33 in all
+       bits and of the old D logic of ``level_step[16]`` and ``ack_level``,
+       39 in all, and a few repeaters of nets that fed only that logic
    * - ``nets_rerouted``
-     - 400
-     - the new cells' outputs (131), the D and port nets they replace (16), the
-       clock and scan enable nets of the new flops (at most 60), the scan nets
-       split by the insertions (30) and the inputs of removed cells (about
-       100), about 340 in all
+     - 440
+     - the new cells' outputs (about 147), the D and port nets they replace
+       (18), the clock and scan enable nets of the new flops (at most 60),
+       the scan nets split by the insertions (30) and the inputs of removed
+       cells (about 120), about 375 in all
 
 Bit 30 of ``rdata_hold`` and ``reg_rdata`` counts as new although ``ID`` sets
 it, because synthesis of the base merged it with bit 27, which holds the same
@@ -126,6 +148,12 @@ value.
 
 Checks
 ------
+
+The repairs of ``top_angle`` and ``top_regs`` add no flop. Each has a test
+that fails on the RTL as released (:doc:`verification`): the clockwise angle
+set of the cases in the patched bench's ``test=commit``, and
+``make -f tests/checks.mk read-reset-eco``, which moves a core reset across a
+register read and watches the hold register.
 
 The patched testbench checks all 32 bits of ``SUBIMAGES`` through the
 register port, and a read swept across the cycle in which the count advances.
@@ -154,7 +182,7 @@ The repair now runs before the route (step 5). In eco-repair-1 it read
 -13.9 ps on placement estimates, buffered the long nets with five cells, and
 reached +25.5 ps estimated; routed and extracted, sign-off gave +7.7 ps at SS
 and +5.4 ps hold at FF, with no slew miss, and the goals held (156 cells
-added, within the bound of 184 that the patch gives with its factor of 1.4).
+added, within the bound of 184 that the SUBIMAGES patch alone gave).
 The margin of 25 ps covers the difference between the estimate and the
 routed net, which was 54 ps on the unbuffered cross-spine net.
 

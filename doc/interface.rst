@@ -321,7 +321,10 @@ of reset. Byte addresses must be multiples of 4; bits ``[1:0]`` are ignored.
 
 A request is carried to the core domain only while both domains are out of
 reset. While ``rst_n`` is asserted a request waits; it is completed after the
-core leaves reset, and then acts on the reset register values.
+core leaves reset, and then acts on the reset register values. A request
+whose access the core made before ``rst_n`` took effect completes with that
+access, even while ``rst_n`` is still asserted, and a read then returns the
+value from before the reset.
 
 Registers
 ---------
@@ -434,7 +437,8 @@ takes effect three edges after the raw reset changes, in both directions.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - every control flop of the core domain, in the spine and in all
-       tiles, returns to its reset value; ``sino_ready`` and ``pix_valid``
+       tiles, returns to its reset value, apart from the register port's
+       acknowledge (see "Register port"); ``sino_ready`` and ``pix_valid``
        fall (see below). Beats inside the cluster are lost. The registers
        return to their reset values and a commit of the reset angles
        follows, during which the port takes beats into its buffer but holds
@@ -442,9 +446,10 @@ takes effect three edges after the raw reset changes, in both directions.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register port returns to idle and ``reg_ack`` falls just after
-       the third ``reg_clk`` edge after the reset falls. The core domain and the registers
-       are untouched. A request in flight is abandoned; if it had reached the
-       core, a write has been made.
+       the third ``reg_clk`` edge after the reset falls. The core clears its
+       acknowledge of the register port, and the rest of the core domain
+       and the registers are untouched. A request in flight is abandoned; if
+       it had reached the core, a write has been made.
    * - both
      - 4 cycles of each clock, overlapping
      - as both rows above

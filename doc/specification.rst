@@ -418,8 +418,11 @@ then samples the hold register (stable for two synchronizer cycles before),
 pulses ``reg_ack`` and lowers the request; the core lowers its acknowledge in
 turn. This four-phase handshake recovers from a reset of either domain alone,
 because each side waits for the other's level to return to 0. The hold
-register has no reset, so a core reset cannot change it while the register
-side samples it.
+register has no reset, and the acknowledge level is cleared only by the
+register port's reset as the core sees it, not by ``rst_n``. An access that
+the core has made therefore completes even when a core reset follows it, and
+no second access can write the hold register until the request level has
+fallen, so the hold register is stable while the register side samples it.
 
 Clocks, resets and modes
 ------------------------

@@ -6,7 +6,8 @@ Both levels are verified by self-checking testbenches written from
 ``tb/bp_cluster_tb.sv`` plays the front-end, the pixel sink and the register
 master around the whole cluster. Every pixel beat is compared bit for bit with
 the reference model's cases in ``tests/cases/`` (six angle sets and sixteen
-subimages, written by ``model/gen_cases.py``). The sign-off tool builds each
+subimages, written by ``model/gen_cases.py``, and a seventh, clockwise set for
+the cluster after its functional ECO). The sign-off tool builds each
 bench with Verilator, runs it once for each entry of ``bench.plusargs`` in the
 design's JSON file, and reuses the same runs for coverage and for mutants.
 
@@ -222,6 +223,37 @@ advance above. It also checks the carry into bit 31 and that ``rst_n`` clears
 the upper half. Because it reaches inside the design, the test is compiled
 only with ``SUBIMAGES_PRESET``, which the sign-off bench leaves undefined.
 It runs on the RTL alone with ``make -f tests/checks.mk subimages-eco``.
+
+Clockwise angle step after the functional ECO. ``ANGLE_STEP`` is a signed
+angle, so a step of 0x8000 and above turns the views clockwise. The cases
+hold one clockwise set (``ANGLE_START`` 0xBE39, ``ANGLE_STEP`` 0xFC00, that
+is -5.625 degrees) with its pixels for all sixteen subimages, in
+``clockwise_sets.hex`` and ``clockwise_pixels.hex``, because the released
+benches read exactly six sets. The ECO's bench (``eco/angle_step_tb.patch``)
+loads it as set 6, and ``test=commit`` runs every tile under it bit-exact.
+With the step taken unsigned, every level 1 to 3 view lies half a turn from
+the views it merges, and ``test=commit`` fails on set 6.
+``python3 model/accuracy.py --check`` compares the model's clockwise run with
+the counter-clockwise run over the same 32 views (``ANGLE_START`` 0x4239,
+``ANGLE_STEP`` 0x0400) and fails if the clockwise error against the direct
+image is more than 0.01 points of the range above it (:doc:`accuracy`).
+
+Register read across a core reset after the functional ECO. A core reset
+leaves the register port's acknowledge level up, so a read that the core
+has made is not made again while the register side samples the hold
+register. ``test=read_reset`` writes ``ANGLE_STEP`` = 0x1234 and reads it
+800 times, each time with a minimum-length ``rst_n`` (4 cycles) that starts
+50 ps later than the last, from the ``reg_clk`` falling edge at which
+``reg_req`` rises to 40 ns after it. A watch on ``u_regs`` opens at the
+``reg_clk`` edge at which the first stage of the acknowledge synchronizer
+takes the level high, and closes one ``clk`` period after the edge that
+copies ``rdata_hold`` into ``reg_rdata``, because that path's hold is not
+timed. Any change of ``rdata_hold`` inside it fails the test, as does a
+read that gives neither 0x1234 nor 0x0400, or a read that the watch did not
+see. Because it reaches inside the design, the test is compiled only with
+``READ_RESET_PROBE`` and runs with ``make -f tests/checks.mk
+read-reset-eco``. On the RTL as released, whose core reset clears the
+acknowledge level, 123 of the 800 starts fail it.
 
 Running
 -------
@@ -518,8 +550,8 @@ an unparsed line, a missing corner or session) fails as well.
 
 ``make signoff`` also runs the four-state reset simulation (``make xcheck``).
 
-The functional ECO has three targets of its own in ``tests/checks.mk``, which
-``make signoff`` does not run. ``scan-shift-eco`` shifts through the ECO's
+The functional ECO has targets of its own in ``tests/checks.mk``, which
+``make signoff`` runs among ``ECO_LAYOUT_CHECKS``. ``scan-shift-eco`` shifts through the ECO's
 database (``SCAN_ECO_ODB``, with its chain report ``SCAN_ECO_REPORT``) with
 the released tile under it. ``xcheck-eco`` runs the four-state reset
 simulation on the ECO's netlist (``XCHECK_ECO_NETLIST``) and the tile's final
@@ -528,11 +560,14 @@ netlist, with the kit's cell models where the flow installs them and
 only, so each netlist is read with every flavour suffix set to RVT, which has
 the same function. It checks the same 400 cycles after reset as the RTL run
 (``XCHECK_ECO_CYCLES``). On release-2's netlists Icarus took 27 s to build
-the cluster with its eight gate-level tiles and 66 s to simulate it. ``subimages-eco``
-runs the preset test of ``SUBIMAGES``. ``eco-faults`` shows each of the three
-failing on a bad input: one spine flop taken out of its chain in the netlist
-that the scan shift wrote, the netlist simulated without its resets, and the
-preset test on the released RTL, whose count has 16 bits.
+the cluster with its eight gate-level tiles and 66 s to simulate it.
+``subimages-eco`` runs the preset test of ``SUBIMAGES`` and ``read-reset-eco``
+the read across a core reset. ``eco-faults`` shows each failing on a bad
+input: one spine flop taken out of its chain in the netlist that the scan
+shift wrote, the netlist simulated without its resets, the preset test on the
+released RTL, whose count has 16 bits, the read across a core reset on the
+released RTL, and ``test=commit`` on the released RTL, whose angle unit takes
+a clockwise step unsigned.
 
 Flat timing links the tile's netlist under each of the eight instances, reads
 the tile's SPEF for each by instance path, and loads one corner per session. Note

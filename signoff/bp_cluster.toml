@@ -53,7 +53,7 @@ reason = "four-phase request and acknowledge levels between reg_clk and clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_hold*", "u_regs.req_we*", "u_regs.req_addr*", "u_regs.req_wdata*"]
-reason = "held while the request or acknowledge level is up; sampled only after the level has passed its synchronizer"
+reason = "held while the request or acknowledge level is up; sampled only after the level has passed its synchronizer. Not so for the read data when a core reset meets a read: this RTL clears the acknowledge level with rst_n, makes the access again and can rewrite rdata_hold while it is sampled. bp_cluster_eco, the cluster that is handed over, keeps the acknowledge level through a core reset"
 
 [[inserted]]
 hold = { scan_en = 0 }

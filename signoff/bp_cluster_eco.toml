@@ -84,20 +84,24 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # The cells that the ECO's sweep removed stand in signoff/bp_cluster_eco.frozen.toml, which the ECO
 # writes.
 
-# Bounds of the patch
+# Bounds of the patches
 # New flops: SUBIMAGES[31:16] (16), rdata_hold[24:26,28:31] (7, bit 30 was merged with bit 27 in
 # the base) and reg_rdata[24:26,28:31] (7), 30 in all. The counter's upper half needs about three
 # gates a bit (sum, carry, reset), the SUBIMAGES term of the read multiplexer about two a bit over
 # bits 31:16, the hold multiplexer of each new rdata_hold and reg_rdata flop one, and each new
-# reg_rdata output an inverter from QN: 30 + 48 + 32 + 14 + 7 = 131 cells, and one buffer for each
-# base net that feeds several of them (the address decodes and the counter's carry, about ten).
-# Bounded at 1.3 times 141, 184. Removed are the six ties of reg_rdata[24:26,28,29,31] and the old
-# read logic of the nine changed rdata_hold bits (16 to 23 and 27), two or three gates a bit, with
-# the repeaters of any net that fed only that logic: 6 + 27 and a few repeaters, bounded at 40.
-# Rerouted are the new cells' nets (one output each, about 141), the D nets and port nets they
-# replace (9 + 7), the clock leaves and scan enable nets of the new flops (at most 30 each, though
+# reg_rdata output an inverter from QN: 30 + 48 + 32 + 14 + 7 = 131 cells. The angle repair changes
+# the D input of level_step[16] (the sign bit of ANGLE_STEP at a commit's start in place of 0) and
+# the read repair that of ack_level (cleared by the register port's reset in the core domain in place
+# of rst_n), at most three gates each: 137 cells, and one buffer for each base net that feeds
+# several of them (the address decodes and the counter's carry, about ten). Bounded at 1.3 times
+# 147, 191. Removed are the six ties of reg_rdata[24:26,28,29,31], the old read logic of the nine
+# changed rdata_hold bits (16 to 23 and 27), two or three gates a bit, and the old D logic of
+# level_step[16] and ack_level, at most three gates each, with the repeaters of any net that fed
+# only that logic: 6 + 27 + 6 and a few repeaters, bounded at 46.
+# Rerouted are the new cells' nets (one output each, about 147), the D nets and port nets they
+# replace (11 + 7), the clock leaves and scan enable nets of the new flops (at most 30 each, though
 # neighbours share them), the scan nets split by the insertions (30) and the input nets of removed
-# cells (at most 3 each, about 100): at most about 340, bounded at 400.
+# cells (at most 3 each, about 120): at most about 375, bounded at 440.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -105,12 +109,12 @@ max = 0
 [[goal]]
 figure = "cells_added"
 min = 30
-max = 184
+max = 191
 
 [[goal]]
 figure = "cells_removed"
-max = 40
+max = 46
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 440

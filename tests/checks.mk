@@ -241,8 +241,9 @@ ir-split-eco:
 
 # Each must fail on a bad input: the netlist that scan-shift-eco wrote with one spine flop out of
 # its chain, the ECO's netlist simulated without its resets, the preset test on the released
-# RTL, whose SUBIMAGES has 16 bits, and the read across rst_n on the released RTL, whose core reset
-# clears ack_level and so lets the core make the read again as the register side samples it.
+# RTL, whose SUBIMAGES has 16 bits, the read across rst_n on the released RTL, whose core reset
+# clears ack_level and so lets the core make the read again as the register side samples it, and
+# the commit test on the released RTL, whose angle unit takes a clockwise ANGLE_STEP unsigned.
 written_netlist = $(CHECKS_WORK)/scan_eco/$(notdir $(patsubst %/eco,%,$(patsubst %/results/,%,$(dir $(1)))))_$(basename $(notdir $(1))).v
 
 eco-faults: scan-shift-eco
@@ -257,4 +258,6 @@ eco-faults: scan-shift-eco
 	  --rtl $(CHECKS_ROOT)/rtl subimages,eco/subimages,SUBIMAGES carry from bit 15: read 00000000)
 	$(call must_fail,ECO_BENCH_OUT=$(FAULTS)/eco/read_reset_work bash $(CHECKS_ROOT)/tests/eco_bench/run.sh \
 	  --rtl $(CHECKS_ROOT)/rtl read_reset,eco/read_reset,read_reset: rdata_hold changed to 00000400)
+	$(call must_fail,ECO_BENCH_OUT=$(FAULTS)/eco/commit_work bash $(CHECKS_ROOT)/tests/eco_bench/run.sh \
+	  --rtl $(CHECKS_ROOT)/rtl commit +seed=3,eco/commit,0 of 8 subimages used angle set 6)
 	@echo "each ECO check failed on its bad input"
