@@ -58,7 +58,10 @@ Steps
    its D input differs. An output port counts like a register. Each changed
    cone is walked back from its register or port and stops at any net whose
    signature a base net shares, so shared logic such as the address decode is
-   taken from the base rather than copied. The matcher is only a heuristic.
+   taken from the base rather than copied. Where a gate's output and the
+   buffers that repeat it share the signature, the cone takes a buffer's
+   output, so that it adds no load to the gate, which may lie on a base path
+   with little slack. The matcher is only a heuristic.
    Sign-off's equivalence check of the final netlist against the patched
    netlist is the proof.
 3. **Edit.** ``flow/eco/function_eco.tcl`` copies the new cones into the
@@ -186,5 +189,17 @@ added, within the bound of 184 that the SUBIMAGES patch alone gave).
 The margin of 25 ps covers the difference between the estimate and the
 routed net, which was 54 ps on the unbuffered cross-spine net.
 
+The repair sees only paths through the new cells. A new cone that reads a
+base net also loads that net's driver, which lies on base paths. In
+integration-2 the new D logic of ``level_step[16]`` read two nets of the
+angle unit's load decode straight from the NAND gates ahead of their
+buffers, and the added load and wire took the base path from ``u_input.loading`` to
+``u_angle.phase[16]`` to -8.2 ps at SS, where the base had at least
++22.4 ps. The comparison now takes a buffer's output where one carries the
+same signal (step 2). On a copy of integration-2's build the ECO then copied
+the same cones onto buffered nets, swept 27 base cells, added 160 and
+reached +21.9 ps at SS in its timing report.
+
 The figures of the first ECO are in the run record integration-1, those of
-the repair in eco-repair-1.
+the repair in eco-repair-1, and those of the three-part change in
+integration-2.

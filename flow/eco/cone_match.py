@@ -386,13 +386,17 @@ def main():
 
     # base nets by signature
     # Constant nets and the nets of changed ports are left out: the first would catch rare
-    # functions, and the second get a new driver.
+    # functions, and the second get a new driver. Of the nets that carry one signal, a buffer's
+    # output is taken first, so that a new cone loads a repeater and not the gate ahead of the
+    # repeaters, which may lie on a base path with little slack. Hold delay cells come last.
     def preference(bit):
         driver = base.driver.get(bit)
         if driver is None:
-            return (1, base.net_name(bit))
+            return (2, base.net_name(bit))
         cell_type = base.cells[driver[0]]["type"]
-        return (2 if re.match(r"^(BUF|HB|INV)", cell_type) else 0, base.net_name(bit))
+        if re.match(r"^BUF", cell_type):
+            return (0, base.net_name(bit))
+        return (3 if re.match(r"^(HB|INV)", cell_type) else 1, base.net_name(bit))
 
     by_signature = {}
     for bit in sorted(set(base.driver) | set(base.port_of_bit), key=preference):
