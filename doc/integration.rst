@@ -311,22 +311,15 @@ held high. The cluster has 38 chains.
 
    * - chains
      - clock
-     - flops in each
    * - 0 to 31, tile ``t`` chain ``c`` at ``4t + c``
      - ``clk``
-     - 1,531 or 1,532
    * - 32 to 36, the spine
      - ``clk``
-     - at most 1,532
    * - 37, the register port
      - ``reg_clk``
-     - 58
 
-A load or unload therefore takes 1,532 shift cycles (15.3 us at 10 ns). The
-hand-off set from run cluster-route-1 still has 34 chains (the spine's 7,065
-flops on chain 32 and the register port on 33), because that database was
-routed before the scan ports were widened, so the set must be rebuilt from
-the next routed run before it is used.
+The length of each chain, and with it the number of shift cycles of a load
+or unload, is given in the specification ("Clocks, resets and modes").
 
 Power
 -----

@@ -487,22 +487,23 @@ always follows its first, so that no SI pin taps the first stage.
      - as in the tile
    * - cluster 32 to 36, the spine
      - ``clk``
-     - 1,415, 1,415, 1,415, 1,415, 1,416 (cluster-route-2)
+     - 1,436, 1,413, 1,413, 1,413, 1,414
    * - cluster 37, the register port
      - ``reg_clk``
-     - 60 (cluster-route-2)
+     - 67
 
 The shift time is set by the longest chain. In run cluster-route-1 the spine
 had a single chain of 7,065 flops, 4.6 times as long as a tile chain (1,532),
 so a shift took 7,065 cycles at 10 ns instead of 1,532. The spine's flops are
 therefore spread over five chains of their own, each no longer than a tile
 chain, and a shift takes 1,532 cycles (15.3 us). The register port keeps its
-own chain, because it is the only ``reg_clk`` domain. The flop counts are from
-the synthesis of the RTL after the freeze changes below, with the copies of
-the third reset flop included.
+own chain, because it is the only ``reg_clk`` domain. The counts of chains 32
+to 37 are those of the cluster as handed over, after its functional ECO, in
+run integration-2: the ECO put its 23 new core-clock flops into chain 32 and
+its 7 new register-port flops into chain 37 (:doc:`eco`).
 
 The spine is a band about 36 um high between the tile rows, and every scan pin is on
-its left edge. The stitch cuts the spine's 7,065 core-clock flops into five
+its left edge. The stitch cuts the spine's 7,066 core-clock flops into five
 stripes of equal flop count, counted from the left, one stripe for each of
 chains 32 to 36. A chain runs out along the lower half of its stripe and back
 along the upper half, so both ends sit at the stripe's left side. The leads
