@@ -465,6 +465,17 @@ logic, without SRAMs or tiles.
      - 0
      - cluster 5,125
      - :doc:`dry-run-1`
+   * - integration-2
+     - both and ``bp_cluster_eco``
+     - 27ce19d, then 961cbed and fbf600f (stopped and resumed twice), from an empty build; the fix copy at fbf600f with the change of 933ffc4
+     - ``make signoff``'s parts with ``--record``: tile and cluster PASS, ``bp_cluster_eco`` FAIL on slack only (-8.2 ps on a base path that the ECO loaded; fixed in 933ffc4, fix copy +21.9)
+     - tile +184.5, cluster +22.4, ECO -8.2 (fix copy +21.9)
+     - ECO -12.3
+     - tile +3.0, cluster +3.7, ECO +3.7
+     - 0
+     - 0
+     - cluster 5,125
+     - :doc:`integration-2`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.

@@ -17,49 +17,58 @@ clean clone of commit 2477c47 with one uninterrupted `make release-build`, and
 and `bp_cluster` (`runs/release-2.rst`). Release 1.0 (commit efb47e6, run
 release-1) signed off the tile only.
 
-Since release 1.1 the block has taken a functional ECO and three flow fixes,
-toward release 1.2, which has not been made yet:
+Since release 1.1 the cluster has taken one functional ECO on its routed
+database, in three parts, and the flow three fixes. Release 1.2 has not been
+made yet.
 
-- `SUBIMAGES` is widened from 16 to 32 bits by a functional ECO on the routed
-  cluster (`doc/eco.rst`). The RTL in `rtl/` stays as released; the change is
-  a patch in `eco/` that `make bp_cluster_eco` applies to a copy, and its
-  result is signed off as `bp_cluster_eco` (`signoff/bp_cluster_eco.toml`).
-  The tiles are not touched.
+- The ECO (`doc/eco.rst`) widens `SUBIMAGES` from 16 to 32 bits, takes
+  `ANGLE_STEP` as a signed angle so that a clockwise step (0x8000 and above)
+  no longer puts every level 1 to 3 view half a turn from the views it merges,
+  and keeps the register port's acknowledge level through a core reset so
+  that a read that meets `rst_n` is not made twice while its data crosses.
+  The RTL in `rtl/` stays as released; each part is a pair of patches in
+  `eco/` that `make bp_cluster_eco` applies to a copy, and the result is
+  signed off as `bp_cluster_eco` (`signoff/bp_cluster_eco.toml`). It adds no
+  flop for the two repairs, and the tiles are not touched. `bp_cluster` is
+  the released RTL laid out again, the database that the ECO starts from;
+  its crossing reason says where the released register port breaks it.
 - The timing ECO reads the route's results and writes its own
   (`eco/results/7_timing_eco.*`), and is redone only when what it reads
-  changes (`runs/eco-stage-1.rst`).
+  changes (`runs/eco-stage-1.rst`). It reads the parasitics before the SDC.
 - `scan_en` is a buffer tree at both levels, 3 levels in the tile and 4 at
   the cluster (`runs/scan-enable-1.rst`).
 - CI runs its independent steps in parallel (`runs/ci-time-1.rst`).
 
-The figures of the current design come from integration-1
-(`runs/integration-1.rst`), which ran these stages in a build seeded from
-scan-enable-1's routed levels, from eco-repair-1 (`runs/eco-repair-1.rst`),
-which repaired both ECOs' misses on that build, and from dry-run-1
-(`runs/dry-run-1.rst`), a rehearsal of the release run: one `make signoff
-SIGNOFF_RECORD=--record` from an empty build, restarted twice on the way as
-its record says. In dry-run-1 the tile signed off (SIGNOFF PASS, 28 checks)
-and every own layout check passed; the cluster failed `slack` by 4.8 ps on
-one output, which the timing ECO missed because it read its constraints
-before its parasitics (fixed in 6906ebb: on a copy of that cluster the
-fixed ECO took the path to +22.4 ps in its final report; not yet in a whole run). The release run of 1.2, one `make release-build`
-from an empty build, is the next step.
+The figures of the current design come from integration-2
+(`runs/integration-2.rst`): make signoff's graph of parts from an empty
+build with `SIGNOFF_RECORD=--record`, stopped and resumed twice on the same
+build as its record says, with the ECO's three patch pairs at fbf600f.
+In integration-2 the tile and the cluster reached SIGNOFF PASS (29 and 30
+checks, the lock among them), and every own layout check passed on both
+levels and on the ECO's layout, bar the listed correlation item. The ECO's
+sign-off failed `slack`: -8.2 ps at SS on a base path of the angle unit
+(`u_input.loading` to `u_angle.phase[16]`), because the ECO's comparison had
+taken two inputs of the new `level_step[16]` logic from the NAND gates ahead
+of their buffers. It now takes a buffer's output first (933ffc4). On a copy
+of integration-2's build the fixed ECO reached +21.9 ps in its timing
+report, and its sign-off (in a worktree, so without the lock) had passed slack, equiv, frozen, electrical, gatesim and every other check that had ended, with DRC, LVS, rtl, routing, goals and levels still running, when this was written.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`, each with its commit.
-release-2 is the release run of 1.1 (`runs/release-2.rst`). integration-1
-(`runs/integration-1.rst`) gives the current design's figures where it ran;
-the last rows are the functional ECO's.
+release-2 is the release run of 1.1 (`runs/release-2.rst`). integration-2
+(`runs/integration-2.rst`) gives the current design's figures where it ran;
+"fix copy" is the ECO with the comparison's fix on a copy of integration-2's
+build, in the same record. The last rows are the functional ECO's.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | tile PASS (28 checks), cluster PASS (29 checks); PASS at the release bars | release-2 |
-| sign-off verdict, current design | SIGNOFF PASS | tile PASS (28 checks); cluster FAIL on `slack` only (-4.8 ps, one output; fixed since, not rerun) | dry-run-1 |
+| sign-off verdict, current design | SIGNOFF PASS | tile PASS (29 checks), cluster PASS (30 checks); `bp_cluster_eco` FAIL on `slack` only (-8.2 ps, a base path that the ECO loaded; 26 checks passed before the run was stopped in DRC) | integration-2 |
 | worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-2 |
 | worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-2 |
-| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3); +7.2 ps with the `scan_en` tree | release-2, integration-1 |
-| worst hold slack, `bp_cluster`, FF, extracted | 0 | +6.0 ps; +5.3 ps with the tree | release-2, integration-1 |
+| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3); +22.4 ps with the `scan_en` tree | release-2, integration-2 |
+| worst hold slack, `bp_cluster`, FF, extracted | 0 | +6.0 ps; +3.7 ps with the tree | release-2, integration-2 |
 | netlist against the RTL (sign-off `rtl`) | every output and register | proved at both levels | release-2 |
 | slew, capacitance, fanout | 320 ps slew | clean at both levels (release-1: cluster 327.6 ps) | release-2 |
 | flat timing across both levels, func and shift, setup SS, hold SS and FF | 0 | hold from tiles into the spine +12.5 ps at FF, +24.9 ps at SS (closure-1: -0.1 ps at FF); setup +15.0 ps in the spine; +4.0 ps hold inside a tile, +28.7 ps into tiles | release-2 |
@@ -81,11 +90,13 @@ the last rows are the functional ECO's.
 | routing layers | tile M6, top M7, power M8/M9 | as specified | release-2 |
 | `scan_en` tree depth, tile / cluster | ceil(log_F N): 3 / 4 | 3 / 4 (release 1.1: chains 6 and 61 deep) | scan-enable-1 |
 | `scan_en` arrival spread at SE pins, SS, tile / cluster | | 90.6 / 126.9 ps (release 1.1: 276.1 ps / 7.2 ns) | scan-enable-1 |
-| `bp_cluster_eco` against the patched RTL (sign-off `equiv`, `rtl`) | every output and register | proved | integration-1 |
-| `bp_cluster_eco` frozen: cells moved / added / removed, nets rerouted | 0 / at most 184 / at most 40, at most 400 | 0 / 156 / 29, 327 (integration-1: 0 / 151 / 29, 321) | eco-repair-1 |
-| `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | +7.7 / +5.4 ps (integration-1, before the ECO's repair: -67.9 / +5.3 ps) | eco-repair-1 |
-| `bp_cluster_eco` scan chains, longest | 1,532 flops | 1,436 (chain 32, 30 new flops in chains 32 and 37) | integration-1 |
-| `bp_cluster_eco` function: coverage, mutants | as `bp_cluster` | 100% lines and branches; 30 of 30, 19 of 20 | CI at 98289a3 |
+| `bp_cluster_eco` against the patched RTL (sign-off `equiv`, `rtl`) | every output and register | proved | integration-2 |
+| `bp_cluster_eco` frozen: cells moved / added / removed, nets routed by the ECO | 0 / 30 to 191 / at most 46, at most 440 | 0 / 165 / 33, 253; fix copy 0 / 160 / 27, 248 | integration-2 |
+| `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | -8.2 / +3.7 ps in the ECO's timing report, on a base path that the ECO loaded; fix copy +21.9 / +3.7 ps | integration-2 |
+| `bp_cluster_eco` scan chains, longest | 1,532 flops | 1,436 (chain 32; 30 new flops in chains 32 and 37) | integration-2 |
+| `bp_cluster_eco` function: coverage, mutants | as `bp_cluster` | 100% lines and branches; 30 of 30, control 19 of 20 | CI at fbf600f |
+| `bp_cluster_eco` read across a minimum-length core reset, 800 starts | no second access, `rdata_hold` stable while sampled | 0 and 0 (released RTL: 207 reads made twice, 123 starts with the hold register rewritten) | integration-2, `make -f tests/checks.mk read-reset-eco` |
+| clockwise `ANGLE_STEP` (0xFC00 from 0xBE39), total error against the direct image | as the same views counter-clockwise | 0.948% RMS of range, equal to the mirror's (unsigned step: 52.2%) | `python3 model/accuracy.py --check` |
 | DRC (the kit's deck), LVS | clean | clean at both levels | release-2 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | release-2 |
 | coverage, lines and branches | 90% | 100% at both levels | release-2, and in CI |
@@ -97,43 +108,45 @@ the last rows are the functional ECO's.
 
 Open items, each in `signoff/pending` or in its run record:
 
-- Release 1.2 is not made. dry-run-1 ran `make signoff` from an empty
-  build with the changes since release 1.1, restarted twice (its record
-  says where); the cluster failed `slack` by 4.8 ps on one output,
-  `u_tile_4/scan_out[0]` to `scan_out[16]`. The timing ECO had judged the
-  output budget from another reference register, since it read the SDC
-  before the SPEF. 6906ebb reads the SPEF first (also in the ECO's timing
-  report and flat timing); on a copy of dry-run-1's cluster the ECO then saw
-  the miss and repaired it by sizing (the final report then gave +22.4 ps at SS; sign-off did not run on that copy). No whole run has shown
-  the fix, and the functional ECO has not run on a base with it.
-- From dry-run-1's parts, `make release-build` takes about five hours and
-  `make release-signoff` about 65 minutes more, so the two do not fit in one
-  six-hour stretch; the release commit, with the records that
-  `release-build` writes, comes between them.
-- The tile's one scan input over the slew limit in integration-1 (332.9 ps
-  against 320 ps at SS) and the functional ECO's setup miss (-67.9 ps) are
-  repaired by the ECO stages themselves since eco-repair-1
-  (`runs/eco-repair-1.rst`): the timing ECO repairs slew on the extracted
-  wires, and the functional ECO buffers its own long nets before its route.
-  `bp_cluster_eco` then gave +7.7 ps setup and +5.4 ps hold in sign-off's
-  timing checks on integration-1's cluster.
+- Release 1.2 is not made. From dry-run-1's and integration-2's parts,
+  `make release-build` takes about five hours and `make release-signoff`
+  about 65 minutes more, so the two do not fit in one six-hour stretch; the
+  release commit, with the records that `release-build` writes, comes
+  between them.
+- `bp_cluster_eco` in the run of record (integration-2) failed `slack` by
+  8.2 ps on a base path that the ECO loaded; the fix (933ffc4) took the path to +21.9 ps on a copy of that build; the copy's sign-off (in a worktree, so without the lock) had passed slack, equiv, frozen, electrical, gatesim and every other check that had ended, with DRC, LVS, rtl, routing, goals and levels still running, when this was written.
+  No whole `make signoff` has run with it yet.
+- `runs/signoff.csv` holds integration-2's rows for `bp_tile` and
+  `bp_cluster`, and none for `bp_cluster_eco`, whose sign-off with
+  `--record` was stopped in that run. `signoff/bp_cluster_eco.frozen.toml`
+  is the fix copy's list (27 swept cells), which the ECO at 933ffc4 writes
+  on integration-2's base.
 - An ECO's detailed route can stop on a pin without access point (DRT-1231)
   on a net that it did not touch; the stage then runs again in a new session
-  with that net rerouted too. The tile's timing ECO needed this once in
-  eco-repair-1, which costs it a second route.
+  with that net rerouted too. In integration-2 the tile's and the cluster's
+  timing ECOs each needed this once, which costs a second route of 10 to 25
+  minutes.
 - The timing ECO writes its router DRC report (`6_eco_drc.rpt`) into the
   route's reports folder rather than its own.
-- `runs/signoff.csv` holds release-2's rows and none yet for
-  `bp_cluster_eco`; the release run's `--record` writes them.
 - The frozen check of `bp_cluster_eco` needs an exception for every base
   cell that the ECO's sweep removes, since sign-off counts a removed cell as a
   moved one. The ECO writes that list (`signoff/bp_cluster_eco.frozen.toml`),
   and the goal on `cells_removed` bounds it.
-- The carry of `SUBIMAGES` from bit 15 into bit 16 and its wrap at 2^32 are
-  tested by presetting the counter (`make -f tests/checks.mk subimages-eco`),
-  outside sign-off's bench, because sign-off's design check refuses a bench
-  that reaches inside the design. Sign-off's bench checks all 32 bits through
-  the register port.
+- The carry of `SUBIMAGES` from bit 15 into bit 16, its wrap at 2^32, and the
+  hold register's watch during a read across a core reset reach inside the
+  design, so they run outside sign-off's bench
+  (`make -f tests/checks.mk subimages-eco read-reset-eco`), because sign-off's
+  design check refuses a bench that reaches inside the design. Sign-off's
+  bench checks all 32 bits of `SUBIMAGES` through the register port and the
+  clockwise angle set bit-exact.
+- The read test moves only `rst_n` across a read. `reg_rst_n`, both resets
+  together, and the effect of a write that meets `rst_n` have no hold watch.
+- The clockwise set reaches the unrepaired angle unit only through subimages
+  that `test=commit` draws at random; seeds 3 and 4 both draw sinograms that
+  show it, but a draw of only the two constant sinograms would not.
+- `bp_cluster`, the released RTL laid out again as the ECO's starting
+  database, still has both defects; its crossing reason says so. Only
+  `bp_cluster_eco` is handed over.
 - Correlation: the global-route estimate's median is within 5% on 6 of 11
   main-layer groups, and no group has 90% of its nets within 15% (best
   89.5%, release-2). Three fits were tried (the platform's values, the fit on
@@ -156,9 +169,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, `signoff run --only lock,design,bench` with
-coverage and the mutants at both levels and on the ECO's patched design, the
-`SUBIMAGES` preset test, the four-state reset simulation, the tile flow
+It runs the model's self-checks with the clockwise accuracy check, `signoff
+run --only lock,design,bench` with coverage and the mutants at both levels and
+on the ECO's patched design, the `SUBIMAGES` preset test, the read across a
+core reset on the ECO's RTL, the four-state reset simulation, the tile flow
 through global placement with its checks, the floorplan check, and `signoff
 run --early` on both levels and on the patched design's synthesis. Independent
 steps run side by side; `build/ci/steps.txt` gives each step's wall and CPU
@@ -216,7 +230,8 @@ The same checks run again on the functional ECO's layout and sign-off
 (`ECO_LAYOUT_CHECKS` and `ECO_SIGNOFF_CHECKS` in `tests/checks.mk`): notch,
 SLVT share, chain length, clock offset, clock slew, the scan enable tree,
 scan shift through its database, the four-state reset simulation of its
-netlist, the `SUBIMAGES` preset test, the IR split and flat timing.
+netlist, the `SUBIMAGES` preset test, the read across a core reset, the IR
+split and flat timing.
 `make -f tests/checks.mk eco-faults` shows the ECO's own checks failing on
 bad inputs.
 
