@@ -13,10 +13,11 @@ How it ran
 ----------
 
 1. 14:05 UTC: in a clone of 27ce19d, ``make -k -j 6 so-signoff-tile
-   so-layout-checks so-signoff-checks`` (the parts of ``make signoff`` that
-   do not need the ECO, whose patches were then being written). It built
-   the tile from synthesis to its global route.
-2. 14:28: stopped as the tile's detailed route began, and resumed with the
+   so-layout-checks so-signoff-checks SIGNOFF_RECORD=--record
+   TILE_THREADS=10 CLUSTER_THREADS=12 ECO_THREADS=12`` (the parts of ``make
+   signoff`` that do not need the ECO, whose patches were then being
+   written). It built the tile from synthesis to its global route.
+2. 14:28: stopped three minutes into the tile's detailed route, and resumed with the
    same command in the project's own checkout at 961cbed, on the same build
    (``build/`` linked to it), so that sign-off compares the lock. Only
    documents and the ECO bench's runner had changed; the content-date
@@ -87,16 +88,16 @@ machine to the sign-off of the fix below, so its DRC, levels, goals, faults
 and record did not finish, ``runs/signoff.csv`` got no ``bp_cluster_eco``
 rows from this run, and the ECO's IR split and flat timing did not run.
 
-
 Results
 -------
 
-The tile's flow and its timing ECO repeated dry-run-1's tile: the same one
-pin over the slew limit, repaired with one buffer, and the same pin without
-access point (``u_banks/bank_address[38]$_DFF_P_/SE``) in the first route,
-with a clean second route. Its sign-off passed 29 checks, the lock among
-them: setup +184.5 ps at SS, hold +3.0 ps at FF, 61.97 mW at TT, IR drop
-0.304%, 36,306 placed cells.
+The tile's timing ECO met what dry-run-1's had met: one pin over the slew
+limit, repaired with one buffer, and the same pin without access point
+(``u_banks/bank_address[38]$_DFF_P_/SE``) in the first route, with a clean
+second route. Its sign-off passed 29 checks, the lock among them: setup
++184.5 ps at SS, hold +3.0 ps at FF, 61.97 mW at TT, IR drop 0.304%, 36,306
+placed cells. The figures differ from dry-run-1's in the last digits (cell
+area 5,253.83 against 5,253.77 um2).
 
 The cluster's timing ECO read the parasitics before the SDC (6906ebb), saw
 the output path ``u_tile_4/scan_out[0]`` to ``scan_out[16]`` at -4.7 ps, and
@@ -109,7 +110,7 @@ The cluster's sign-off passed 30 checks, the lock and levels among them:
 setup +22.4 ps at SS, hold +3.7 ps at FF, 518.4 mW at TT, IR drop 0.694%,
 33,105 placed cells, clock latency 552 ps with 33 ps of skew. This is the
 released RTL laid out again, the database that the functional ECO starts
-from; its register port still has the read defect that the ECO repairs.
+from; it still has both defects that the ECO repairs.
 
 The functional ECO
 ------------------
@@ -156,8 +157,8 @@ The ECO's timing report on the extracted result (``reports/timing.txt``)::
 
 Three base paths miss, all from ``u_input.loading`` into the angle unit
 (-8.2 ps at ``phase[16]``, -2.8 ps at ``phase[5]`` and -1.4 ps at
-``level_base[5]``). None of them
-runs through a new cell, so the repair did not see them. The new D logic of
+``level_base[5]``). None of them runs through a new cell, so the repair did
+not see them. The new D logic of
 ``level_step[16]`` (``eco_48907``) reads two nets of the angle unit's load
 decode, and the comparison took both from the NAND gates ahead of their
 buffers (``_32263_``, whose net went from 2 loads to 3, and ``_32290_``, 6

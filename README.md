@@ -18,8 +18,8 @@ and `bp_cluster` (`runs/release-2.rst`). Release 1.0 (commit efb47e6, run
 release-1) signed off the tile only.
 
 Since release 1.1 the cluster has taken one functional ECO on its routed
-database, in three parts, and the flow three fixes. Release 1.2 has not been
-made yet.
+database, in three parts, and the flow and CI the changes below. Release 1.2
+has not been made yet.
 
 - The ECO (`doc/eco.rst`) widens `SUBIMAGES` from 16 to 32 bits, takes
   `ANGLE_STEP` as a signed angle so that a clockwise step (0x8000 and above)
@@ -44,8 +44,9 @@ The figures of the current design come from integration-2
 build with `SIGNOFF_RECORD=--record`, stopped and resumed twice on the same
 build as its record says, with the ECO's three patch pairs at fbf600f.
 In integration-2 the tile and the cluster reached SIGNOFF PASS (29 and 30
-checks, the lock among them), and every own layout check passed on both
-levels and on the ECO's layout, bar the listed correlation item. The ECO's
+checks, the lock among them). Every own check of both levels passed, bar the
+listed correlation item, and so did every own layout check on the ECO's
+layout; the ECO's IR split and flat timing did not run. The ECO's
 sign-off failed `slack`: -8.2 ps at SS on a base path of the angle unit
 (`u_input.loading` to `u_angle.phase[16]`), because the ECO's comparison had
 taken two inputs of the new `level_step[16]` logic from the NAND gates ahead
