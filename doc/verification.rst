@@ -550,8 +550,9 @@ an unparsed line, a missing corner or session) fails as well.
 
 ``make signoff`` also runs the four-state reset simulation (``make xcheck``).
 
-The functional ECO has targets of its own in ``tests/checks.mk``, which
-``make signoff`` runs among ``ECO_LAYOUT_CHECKS``. ``scan-shift-eco`` shifts through the ECO's
+The functional ECO has targets of its own in ``tests/checks.mk``. ``make
+signoff`` runs all but ``eco-faults`` among ``ECO_LAYOUT_CHECKS``.
+``scan-shift-eco`` shifts through the ECO's
 database (``SCAN_ECO_ODB``, with its chain report ``SCAN_ECO_REPORT``) with
 the released tile under it. ``xcheck-eco`` runs the four-state reset
 simulation on the ECO's netlist (``XCHECK_ECO_NETLIST``) and the tile's final
