@@ -468,7 +468,7 @@ logic, without SRAMs or tiles.
    * - integration-2
      - both and ``bp_cluster_eco``
      - 27ce19d, then 961cbed and fbf600f (stopped and resumed twice), from an empty build; the fix copy at fbf600f with the change of 933ffc4
-     - ``make signoff``'s parts with ``--record``: tile and cluster PASS, ``bp_cluster_eco`` FAIL on slack only (-8.2 ps on a base path that the ECO loaded; fixed in 933ffc4, fix copy +21.9)
+     - ``make signoff``'s parts with ``--record``: tile and cluster PASS, ``bp_cluster_eco`` FAIL on slack only (-8.2 ps on a base path that the ECO loaded; fixed in 933ffc4; fix copy +21.9, sign-off failed only record)
      - tile +184.5, cluster +22.4, ECO -8.2 (fix copy +21.9)
      - ECO -12.3
      - tile +3.0, cluster +3.7, ECO +3.7

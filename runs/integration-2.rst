@@ -243,5 +243,9 @@ synthesis, at 8 threads:
 The scan chains are the same (1,436 flops in chain 32 and 67 in chain 37),
 and the route ran once with 0 markers.
 
-Sign-off of the fix copy ran in a worktree (so without the lock). When this was written it had passed slack, equiv, frozen, electrical, gatesim and every other check that had ended; DRC, LVS, rtl, routing, goals and levels were still running.
+Sign-off of the fix copy (``signoff run signoff/bp_cluster_eco.toml -j 10``, in a worktree whose ``build/`` linked this run's levels and the copy, without ``--record``) passed 29 checks: slack (setup +21.9 ps at SS, hold +3.7 ps at FF), equiv, rtl, frozen, goals, levels, DRC, LVS, routing, electrical and the rest. It failed ``record``::
+
+    error run: runs/signoff.csv has no row for bp_cluster_eco: run once with --record, and commit it
+
+since this run's ECO sign-off, which would have written the rows, was stopped and the copy ran without ``--record``. The lock was not compared there (the worktree lies outside the project's folder). The copy is therefore not signed off; a ``make signoff`` with ``--record`` at 933ffc4 or later is the next step.
 

@@ -52,7 +52,7 @@ sign-off failed `slack`: -8.2 ps at SS on a base path of the angle unit
 taken two inputs of the new `level_step[16]` logic from the NAND gates ahead
 of their buffers. It now takes a buffer's output first (933ffc4). On a copy
 of integration-2's build the fixed ECO reached +21.9 ps in its timing
-report, and its sign-off (in a worktree, so without the lock) had passed slack, equiv, frozen, electrical, gatesim and every other check that had ended, with DRC, LVS, rtl, routing, goals and levels still running, when this was written.
+report, and its sign-off passed 29 checks, among them slack (+21.9 ps at SS, hold +3.7 ps at FF), equiv, rtl, frozen, goals, levels, DRC and LVS, and failed only `record`, because `runs/signoff.csv` has no `bp_cluster_eco` rows and the copy ran without `--record` (in a worktree, so the lock was not compared there). It is not signed off.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ build, in the same record. The last rows are the functional ECO's.
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | tile PASS (28 checks), cluster PASS (29 checks); PASS at the release bars | release-2 |
-| sign-off verdict, current design | SIGNOFF PASS | tile PASS (29 checks), cluster PASS (30 checks); `bp_cluster_eco` FAIL on `slack` only (-8.2 ps, a base path that the ECO loaded; 26 checks passed before the run was stopped in DRC) | integration-2 |
+| sign-off verdict, current design | SIGNOFF PASS | tile PASS (29 checks), cluster PASS (30 checks); `bp_cluster_eco` FAIL on `slack` only (-8.2 ps, a base path that the ECO loaded; 26 checks passed before the run was stopped in DRC); fix copy FAIL on `record` only (29 checks passed, no rows yet) | integration-2 |
 | worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-2 |
 | worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-2 |
 | worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3); +22.4 ps with the `scan_en` tree | release-2, integration-2 |
@@ -115,7 +115,7 @@ Open items, each in `signoff/pending` or in its run record:
   release commit, with the records that `release-build` writes, comes
   between them.
 - `bp_cluster_eco` in the run of record (integration-2) failed `slack` by
-  8.2 ps on a base path that the ECO loaded; the fix (933ffc4) took the path to +21.9 ps on a copy of that build; the copy's sign-off (in a worktree, so without the lock) had passed slack, equiv, frozen, electrical, gatesim and every other check that had ended, with DRC, LVS, rtl, routing, goals and levels still running, when this was written.
+  8.2 ps on a base path that the ECO loaded; the fix (933ffc4) took the path to +21.9 ps on a copy of that build; the copy's sign-off passed 29 checks, among them slack (+21.9 ps at SS, hold +3.7 ps at FF), equiv, rtl, frozen, goals, levels, DRC and LVS, and failed only `record`, because `runs/signoff.csv` has no `bp_cluster_eco` rows and the copy ran without `--record` (in a worktree, so the lock was not compared there). It is not signed off.
   No whole `make signoff` has run with it yet.
 - `runs/signoff.csv` holds integration-2's rows for `bp_tile` and
   `bp_cluster`, and none for `bp_cluster_eco`, whose sign-off with
