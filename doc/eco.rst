@@ -196,10 +196,10 @@ angle unit's load decode straight from the NAND gates ahead of their
 buffers, and the added load and wire took the base path from ``u_input.loading`` to
 ``u_angle.phase[16]`` to -8.2 ps at SS, where the base had at least
 +22.4 ps. The comparison now takes a buffer's output where one carries the
-same signal (step 2). On a copy of integration-2's build the ECO then copied
-the same cones onto buffered nets, swept 27 base cells, added 160 and
-reached +21.9 ps at SS in its timing report.
+same signal (step 2). With that, the ECO in integration-3 copied the same
+cones onto buffered nets, swept 27 base cells, added 160, needed no repair,
+and reached +21.9 ps at SS, which sign-off confirmed.
 
 The figures of the first ECO are in the run record integration-1, those of
 the repair in eco-repair-1, and those of the three-part change in
-integration-2.
+integration-2 (before the comparison's fix) and integration-3 (signed off).

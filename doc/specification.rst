@@ -499,7 +499,7 @@ therefore spread over five chains of their own, each no longer than a tile
 chain, and a shift takes 1,532 cycles (15.3 us). The register port keeps its
 own chain, because it is the only ``reg_clk`` domain. The counts of chains 32
 to 37 are those of the cluster as handed over, after its functional ECO, in
-run integration-2: the ECO put its 23 new core-clock flops into chain 32 and
+run integration-3: the ECO put its 23 new core-clock flops into chain 32 and
 its 7 new register-port flops into chain 37 (:doc:`eco`).
 
 The spine is a band about 36 um high between the tile rows, and every scan pin is on

@@ -380,7 +380,8 @@ changes.
    * - cluster 3, 27 (earlier)
      - ``u_tile_3.u_agen.row_magnitude3`` bit 0 stuck at 1
      - caught by ``test=commit``, every tile under every angle set
-   * - cluster 1, 90 (earlier) and 95; cluster 2, 2
+   * - cluster 1, 90 (earlier) and 95; cluster 2, 2; ``bp_cluster_eco``
+       default, 90 (``u_tile_5``, integration-3 and CI)
      - odd angle-table write enable stuck at 1 or inverted in one tile
      - equivalent at the cluster, reason E; caught at the tile
    * - cluster 3, 23; cluster 1, 26 (27 in function-2)

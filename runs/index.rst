@@ -476,6 +476,17 @@ logic, without SRAMs or tiles.
      - 0
      - cluster 5,125
      - :doc:`integration-2`
+   * - integration-3
+     - both and ``bp_cluster_eco``
+     - 98a7ff9, on integration-2's build (both levels up to date, the functional ECO run again)
+     - ``make signoff`` with ``--record``: tile, cluster and ``bp_cluster_eco`` SIGNOFF PASS; only the two correlation checks failed (the listed item)
+     - tile +184.5, cluster +22.4, ECO +21.9
+     - 0
+     - tile +3.0, cluster +3.7, ECO +3.7
+     - 0
+     - 0
+     - cluster 5,125, ECO 5,146
+     - :doc:`integration-3`
 
 The pictures are in ``runs/pictures/``, drawn by ``runs/picture.py`` from
 each run's ``3_place.odb`` or ``6_final.odb``.

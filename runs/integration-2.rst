@@ -249,3 +249,6 @@ Sign-off of the fix copy (``signoff run signoff/bp_cluster_eco.toml -j 10``, in 
 
 since this run's ECO sign-off, which would have written the rows, was stopped and the copy ran without ``--record``. The lock was not compared there (the worktree lies outside the project's folder). The copy is therefore not signed off; a ``make signoff`` with ``--record`` at 933ffc4 or later is the next step.
 
+That run is integration-3 (``runs/integration-3.rst``), on this build at
+98a7ff9: its ECO equals the copy's, and all three sign-offs passed.
+

@@ -14,6 +14,21 @@ bp_cluster,setup_slack_ns,0.022375
 bp_cluster,synth_cells,28878
 bp_cluster,timed_endpoints,31681
 bp_cluster,wire_length_um,351678
+bp_cluster_eco,bench_batch_cycles,2048
+bp_cluster_eco,bench_batch_cycles_after_stall,2048
+bp_cluster_eco,cell_area_um2,5146.05
+bp_cluster_eco,core_area_um2,192074
+bp_cluster_eco,die_area_um2,194011
+bp_cluster_eco,excepted_endpoints,282
+bp_cluster_eco,exceptions,14
+bp_cluster_eco,hold_slack_ns,0.003743
+bp_cluster_eco,max_delays_ns,2.829
+bp_cluster_eco,period_ns,0.943
+bp_cluster_eco,power_mw,518.439
+bp_cluster_eco,setup_slack_ns,0.021949
+bp_cluster_eco,synth_cells,29283
+bp_cluster_eco,timed_endpoints,31813
+bp_cluster_eco,wire_length_um,353789
 bp_tile,bench_lanes,4
 bp_tile,bench_subimage_cycles,1819
 bp_tile,cell_area_um2,5253.83

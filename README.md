@@ -39,37 +39,35 @@ has not been made yet.
   the cluster (`runs/scan-enable-1.rst`).
 - CI runs its independent steps in parallel (`runs/ci-time-1.rst`).
 
-The figures of the current design come from integration-2
-(`runs/integration-2.rst`): make signoff's graph of parts from an empty
-build with `SIGNOFF_RECORD=--record`, stopped and resumed twice on the same
-build as its record says, with the ECO's three patch pairs at fbf600f.
-In integration-2 the tile and the cluster reached SIGNOFF PASS (29 and 30
-checks, the lock among them). Every own check of both levels passed, bar the
-listed correlation item, and so did every own layout check on the ECO's
-layout; the ECO's IR split and flat timing did not run. The ECO's
-sign-off failed `slack`: -8.2 ps at SS on a base path of the angle unit
-(`u_input.loading` to `u_angle.phase[16]`), because the ECO's comparison had
-taken two inputs of the new `level_step[16]` logic from the NAND gates ahead
-of their buffers. It now takes a buffer's output first (933ffc4). On a copy
-of integration-2's build the fixed ECO reached +21.9 ps in its timing
-report, and its sign-off passed 29 checks, among them slack (+21.9 ps at SS, hold +3.7 ps at FF), equiv, rtl, frozen, goals, levels, DRC and LVS, and failed only `record`, because `runs/signoff.csv` has no `bp_cluster_eco` rows and the copy ran without `--record` (in a worktree, so the lock was not compared there). It is not signed off.
+**The cluster as handed over, `bp_cluster_eco`, is signed off: SIGNOFF PASS
+(30 checks), with `bp_tile` (29) and `bp_cluster` (30) in the same run**,
+integration-3 (`runs/integration-3.rst`): one `make signoff` with
+`SIGNOFF_RECORD=--record` at 98a7ff9, on integration-2's build, in which both
+levels were up to date and the functional ECO ran again. Setup is +21.9 ps at
+SS and hold +3.7 ps at FF; equiv, rtl, frozen, goals, levels, DRC and LVS
+passed. Every own check of both levels and of the ECO's layout passed, flat
+timing and the IR split of both clusters among them, bar the listed
+correlation item. Release 1.2 has not been made.
+
+The levels themselves were built from an empty build in integration-2
+(`runs/integration-2.rst`), whose ECO, before the comparison's fix of
+933ffc4, failed `slack` by 8.2 ps; its record gives the cause.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/index.rst`, each with its commit.
-release-2 is the release run of 1.1 (`runs/release-2.rst`). integration-2
-(`runs/integration-2.rst`) gives the current design's figures where it ran;
-"fix copy" is the ECO with the comparison's fix on a copy of integration-2's
-build, in the same record. The last rows are the functional ECO's.
+release-2 is the release run of 1.1 (`runs/release-2.rst`). integration-3
+(`runs/integration-3.rst`) gives the current design's figures where it ran;
+its levels are integration-2's. The last rows are the functional ECO's.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | tile PASS (28 checks), cluster PASS (29 checks); PASS at the release bars | release-2 |
-| sign-off verdict, current design | SIGNOFF PASS | tile PASS (29 checks), cluster PASS (30 checks); `bp_cluster_eco` FAIL on `slack` only (-8.2 ps, a base path that the ECO loaded; 26 checks passed before the run was stopped in DRC); fix copy FAIL on `record` only (29 checks passed, no rows yet) | integration-2 |
+| sign-off verdict, current design | SIGNOFF PASS | tile PASS (29 checks), cluster PASS (30 checks), `bp_cluster_eco` PASS (30 checks) | integration-3 |
 | worst setup slack, `bp_tile`, SS, extracted | 0 | +258.5 ps | release-2 |
 | worst hold slack, `bp_tile`, FF, extracted | 0, with 5 ps kept for flat timing | +4.0 ps | release-2 |
-| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3); +22.4 ps with the `scan_en` tree | release-2, integration-2 |
-| worst hold slack, `bp_cluster`, FF, extracted | 0 | +6.0 ps; +3.7 ps with the tree | release-2, integration-2 |
+| worst setup slack, `bp_cluster`, SS, extracted | 0 | +15.0 ps (release-1: -32.3); +22.4 ps with the `scan_en` tree | release-2, integration-3 |
+| worst hold slack, `bp_cluster`, FF, extracted | 0 | +6.0 ps; +3.7 ps with the tree | release-2, integration-3 |
 | netlist against the RTL (sign-off `rtl`) | every output and register | proved at both levels | release-2 |
 | slew, capacitance, fanout | 320 ps slew | clean at both levels (release-1: cluster 327.6 ps) | release-2 |
 | flat timing across both levels, func and shift, setup SS, hold SS and FF | 0 | hold from tiles into the spine +12.5 ps at FF, +24.9 ps at SS (closure-1: -0.1 ps at FF); setup +15.0 ps in the spine; +4.0 ps hold inside a tile, +28.7 ps into tiles | release-2 |
@@ -91,12 +89,13 @@ build, in the same record. The last rows are the functional ECO's.
 | routing layers | tile M6, top M7, power M8/M9 | as specified | release-2 |
 | `scan_en` tree depth, tile / cluster | ceil(log_F N): 3 / 4 | 3 / 4 (release 1.1: chains 6 and 61 deep) | scan-enable-1 |
 | `scan_en` arrival spread at SE pins, SS, tile / cluster | | 90.6 / 126.9 ps (release 1.1: 276.1 ps / 7.2 ns) | scan-enable-1 |
-| `bp_cluster_eco` against the patched RTL (sign-off `equiv`, `rtl`) | every output and register | proved | integration-2 |
-| `bp_cluster_eco` frozen: cells moved / added / removed, nets routed by the ECO | 0 / 30 to 191 / at most 46, at most 440 | 0 / 165 / 33, 253; fix copy 0 / 160 / 27, 248 | integration-2 |
-| `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | -8.2 / +3.7 ps in the ECO's timing report, on a base path that the ECO loaded; fix copy +21.9 / +3.7 ps | integration-2 |
-| `bp_cluster_eco` scan chains, longest | 1,532 flops | 1,436 (chain 32; 30 new flops in chains 32 and 37) | integration-2 |
-| `bp_cluster_eco` function: coverage, mutants | as `bp_cluster` | 100% lines and branches; 30 of 30, control 19 of 20 | CI at fbf600f |
-| `bp_cluster_eco` read across a minimum-length core reset, 800 starts | no second access, `rdata_hold` stable while sampled | 0 and 0 (released RTL: 207 reads made twice, 123 starts with the hold register rewritten) | integration-2, `make -f tests/checks.mk read-reset-eco` |
+| `bp_cluster_eco` against the patched RTL (sign-off `equiv`, `rtl`) | every output and register | proved | integration-3 |
+| `bp_cluster_eco` frozen: cells moved / added / removed, nets routed (sign-off's count) | 0 / 30 to 191 / at most 46, at most 440 | 0 / 160 / 27, 336 (the ECO's own count 248) | integration-3 |
+| `bp_cluster_eco` worst setup slack, SS / hold, FF | 0 | +21.9 / +3.7 ps (integration-2, before the comparison's fix: -8.2 ps) | integration-3 |
+| `bp_cluster_eco` flat timing with the tiles, hold from tiles / inside a tile, FF | 0 | +6.6 / +3.0 ps; setup +21.9 ps in the spine | integration-3 |
+| `bp_cluster_eco` scan chains, longest | 1,532 flops | 1,436 (chain 32; 30 new flops in chains 32 and 37) | integration-3 |
+| `bp_cluster_eco` function: coverage, mutants | as `bp_cluster` | 100% lines and branches; 30 of 30, control 19 of 20 | integration-3 |
+| `bp_cluster_eco` read across a minimum-length core reset, 800 starts | no second access, `rdata_hold` stable while sampled | 0 and 0 (released RTL: 207 reads made twice, 123 starts with the hold register rewritten) | integration-3 (released RTL: integration-2), `make -f tests/checks.mk read-reset-eco` |
 | clockwise `ANGLE_STEP` (0xFC00 from 0xBE39), total error against the direct image | as the same views counter-clockwise | 0.948% RMS of range, equal to the mirror's (unsigned step: 52.2%) | `python3 model/accuracy.py --check` |
 | DRC (the kit's deck), LVS | clean | clean at both levels | release-2 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 20, cluster 30 / 18 | release-2 |
@@ -114,14 +113,10 @@ Open items, each in `signoff/pending` or in its run record:
   about 65 minutes more, so the two do not fit in one six-hour stretch; the
   release commit, with the records that `release-build` writes, comes
   between them.
-- `bp_cluster_eco` in the run of record (integration-2) failed `slack` by
-  8.2 ps on a base path that the ECO loaded; the fix (933ffc4) took the path to +21.9 ps on a copy of that build; the copy's sign-off passed 29 checks, among them slack (+21.9 ps at SS, hold +3.7 ps at FF), equiv, rtl, frozen, goals, levels, DRC and LVS, and failed only `record`, because `runs/signoff.csv` has no `bp_cluster_eco` rows and the copy ran without `--record` (in a worktree, so the lock was not compared there). It is not signed off.
-  No whole `make signoff` has run with it yet.
-- `runs/signoff.csv` holds integration-2's rows for `bp_tile` and
-  `bp_cluster`, and none for `bp_cluster_eco`, whose sign-off with
-  `--record` was stopped in that run. `signoff/bp_cluster_eco.frozen.toml`
-  is the fix copy's list (27 swept cells), which the ECO at 933ffc4 writes
-  on integration-2's base.
+- integration-3 reused integration-2's levels: no single run has built all
+  three from an empty build with the comparison's fix of 933ffc4. The
+  routed ECO of integration-3 equals, byte for byte, the one that the same
+  comparison gave on a copy of integration-2's build at 8 threads.
 - An ECO's detailed route can stop on a pin without access point (DRT-1231)
   on a net that it did not touch; the stage then runs again in a new session
   with that net rerouted too. In integration-2 the tile's and the cluster's
